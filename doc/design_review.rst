@@ -1,0 +1,49 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ---------------------------------------------------------------------------
+
+=========================
+Kakapo-LDPC design review
+=========================
+
+1. Result
+=========
+
+The plan was reviewed before any design work, by working concrete cases
+through it and recomputing its budgets, and a second review then worked the
+fixed plan through its limits and resets. The faults found are listed below
+with their severity, the fix now in the Kakapo-LDPC specification and
+interface, and the test or run that covers each case. The table names the
+coverage only. Results are recorded with the runs.
+
+.. csv-table::
+   :header: "ID", "Severity", "Failing case", "Fix", "Covered by"
+   :widths: 6, 8, 34, 30, 22
+
+   "DR-1", "high", "The stop rule (no failed check at its gather and no change in the iteration) confirmed a codeword one iteration late, so a word first correct in iteration 5 took 5,489 to 5,933 cycles against 5,199.", "Gather parities are corrected for later flips in the iteration (own check-node unit, two one-bit rotators), giving the exact syndrome of D_i. A round stops at W_i = 0. Budgets 954 an iteration and 5,063 a word.", "Model test of the corrected parities against the syndrome of D_i in every iteration. ``test=workload`` (word first correct in iteration 5, ``FIGURE word5_cycles``)."
+   "DR-2", "high", "A round that reached its limit with a codeword, but with flips in its last iteration, reported failure and a later round restarted.", "The exact syndrome of the last iteration ends the round as converged.", "``test=diversity``, word first correct in its round's last iteration."
+   "DR-3", "medium", "The snapshot was ranked by checks failed at their gathers, not by the weight of D_i. An iteration could count 0 while D_i failed 3 checks, and it was then never replaced.", "The snapshot is ranked by W_i, known before the next iteration's first read (boundary stall of up to 14 cycles).", "Model test of the snapshot choice on words where both counts disagree. ``test=diversity``, failed word returned from the snapshot, bit-exact."
+   "DR-4", "high", "The new edge sign was written 3 cycles after the sum read, before the lookup that forms it, and the even distance put a read and a write in one edge-sign bank in each scatter cycle.", "Edge-sign read 2 cycles after the sum read, write 3 cycles after its own read. The odd distance puts the write in the other bank.", "SRAM wrapper assertion (no macro sees two accesses in a cycle) on all runs. ``test=workload`` bit-exact."
+   "DR-5", "medium", "Channel values are stored in variable order but used in check order, and the channel SRAM stood west, far from the shifter. Unshifted, lane 6 of a circulant with shift 70 took the wrong channel value.", "The forward shifter carries 6 bits a lane. The channel SRAM moves to the east column, the map and snapshot west.", "``test=workload`` bit-exact over many shifts. Floorplan check script in CI (macro columns and orientations)."
+   "DR-6", "medium", "After a core reset alone a handshake could start a phantom map write or reply, a 16-cycle core reset was too short for the ring to see, and a header in the first cycle after a ring reset was lost, the next byte being taken as a hop count.", "Handshake ends follow the crossing reset rule. Minimum lengths of 5 ring periods (core, derived from 4 ring periods plus 4 core cycles plus two crossing bounds) and 4 ring periods (ring). The parser takes a header only after an idle cycle.", "``test=reset_core``, ``test=reset_ring``, ``test=reset_both``: minimum lengths, each cycle of a map-word transfer and a register read, random start, access in the first cycle after each reset."
+   "DR-7", "medium", "Ring and scan hops between abutted copies had little hold margin (SDFHx1 clock-to-output 38 to 48 ps at FF against 80 ps of skew).", "``ring_out_*`` and ``scan_out`` launch on the falling edge through a lockup latch. The ring clock is held to 350 ps insertion and 80 ps skew.", "Sign-off timing of ``kakapo_stack`` in both modes at both corners, and the stack's flat timing script."
+   "DR-8", "medium", "A word accepted before the maps were loaded read power-up map contents, round 0 could restart from an unwritten snapshot, and an iteration limit of 0 was undefined.", "``ch_ready`` stays low until ``CTRL.ENABLE``. Round 0 always starts from the channel values. A limit of 0 is taken as 1.", "``test=ring`` (``ch_ready`` before enable). ``test=diversity`` with a snapshot restart in round 0 and a limit of 0. Four-state simulation after reset."
+   "DR-9", "medium", "Synchronous resets did not reach flops behind clock gates that were closed during reset, which stayed unknown.", "Each synchronized reset opens all clock gates of its domain.", "Four-state simulation after reset. Gate-level runs from random and all-ones start states."
+   "DR-10", "medium", "Core clock insertion had no margin against 350 ps with an LVT tree and root gates (345 to 370 ps to sinks 275 um away).", "SLVT clock buffers and root gates, clock nets on M5 and M6, estimated at 280 ps.", "Sign-off timing of the routed block, and the insertion and skew script at each corner for both clocks."
+   "DR-11", "medium", "The 1% and 2% IR split counted the lateral drop of the block's M7 in neither run, because the block run fed its M7 along its whole length.", "The chip's M8 straps are assumed every 40 um, and the block run is fed only at the M7 points under them.", "Block sign-off IR run with those sources. Stack IR run with its bump points."
+   "DR-12", "medium", "A stall of 1, 2 or 3 cycles put a read and a pending write in one sum bank, and a stall of 1 also in one edge-sign bank.", "A stall lasts 0 or at least 4 cycles.", "SRAM wrapper assertion in ``test=workload`` with stalls forced at layer boundaries."
+   "SR-1", "high", "With both resets asserted at power-up, each handshake end copied the other's synchronized toggle, so the values circulated and did not settle. A release at a bad phase left request and acknowledge unequal and started a phantom map or register write.", "While either reset is seen, both ends clear their toggles to 0 and start nothing. Each domain raises its reset status one cycle before clearing. Transfers resume once both statuses are clear.", "``test=reset_both`` at the minimum lengths with releases at each phase, from a random start. ``test=reset_core``, ``test=reset_ring``."
+   "SR-2", "high", "After a ring reset in mid-packet, copy 0 waited for an idle cycle, but its cleared ``ring_out_valid`` gave copy 1 an idle cycle, and copy 1 took the next forwarded payload byte as a header.", "Until its parser has seen an idle input cycle, each node discards incoming bytes and holds ``ring_out_valid`` low.", "``test=chain`` (two chained copies, ring reset in mid-packet). ``test=reset_ring``."
+   "SR-3", "medium", "The largest round count was stated as 16 and as 64 map words, and a table without a last-round flag could wrap or read unwritten rows.", "At most 16 rounds. Round 15 is last whatever its flag. Rows up to the first flagged one (or row 15) are loaded before enabling.", "``test=diversity`` with a 16-round table that has no last flag."
+   "SR-4", "medium", "A core reset could clear the register read-data register while the ring node was capturing it as a good read.", "The read-data register is not reset and is loaded only when a read is served.", "``test=reset_core`` with the reset in each cycle of a register read."
+
+2. Cases that held
+==================
+
+The plan survived the sum-bank rotation at write distance 8 within and across
+layers, the CN state hand-over at the layer boundary with 40 accesses in a
+54-cycle window, the slot mapping of a 64-lane shift, the memory capacities,
+the macro area and column fit, and the port and ring budgets. The worst
+gather stage was estimated at about 880 of 1,111 ps at SS, and idle power at
+5 to 12% of full load. These are estimates from the review, not from runs.
