@@ -77,13 +77,80 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	@$(call lay_out,flow/lib/detail_place.tcl,$(BUILD)/4_place.log)
 	@grep -E '^(wns|tns) ' $(BUILD)/place_timing.rpt
 
-$(STAMPS)/clock_tree.sha: $(BUILD)/4_place.odb $(FLOW_COMMON) flow/lib/clock_tree.tcl flow/$(BLOCK)/clock.tcl FORCE
+.PHONY: route eco finish gds views power-sources signoff
+
+route:   $(BUILD)/7_route.odb
+eco:     $(BUILD)/8_eco.odb
+finish:  $(BUILD)/final.odb
+gds:     $(BUILD)/final.gds
+views:   $(BUILD)/views/kakapo_ff.lib
+
+FLOW_LATE  := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/reports.tcl
+STAGE_FIGURES = grep -E '^(setup|hold)_wns_|_latency_max_|_spread_|^cells|^slvt_share'
+
+$(STAMPS)/clock_tree.sha: $(BUILD)/4_place.odb $(FLOW_LATE) flow/lib/clock_tree.tcl flow/$(BLOCK)/clock.tcl FORCE
 	$(content_stamp)
 
 $(BUILD)/5_clock_tree.odb: $(STAMPS)/clock_tree.sha
 	@echo "clock tree: $(BLOCK)"
 	@$(call lay_out,flow/lib/clock_tree.tcl,$(BUILD)/5_clock_tree.log)
-	@grep -E '^(wns|tns) ' $(BUILD)/clock_tree_timing.rpt
+	@$(STAGE_FIGURES) $(BUILD)/clock_tree_timing.rpt
+
+$(STAMPS)/route.sha: $(BUILD)/5_clock_tree.odb $(FLOW_LATE) flow/lib/route.tcl flow/$(BLOCK)/route.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/7_route.odb: $(STAMPS)/route.sha
+	@echo "global and detailed route: $(BLOCK)"
+	@$(call lay_out,flow/lib/route.tcl,$(BUILD)/7_route.log)
+	@$(STAGE_FIGURES) $(BUILD)/global_route_timing.rpt
+
+$(STAMPS)/eco.sha: $(BUILD)/7_route.odb $(FLOW_LATE) flow/lib/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
+	@echo "routed repair: $(BLOCK)"
+	@$(call lay_out,flow/lib/eco.tcl,$(BUILD)/8_eco.log)
+	@$(STAGE_FIGURES) $(BUILD)/eco_timing.rpt
+
+$(STAMPS)/finish.sha: $(BUILD)/8_eco.odb $(FLOW_LATE) flow/lib/finish.tcl flow/$(BLOCK)/route.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	@echo "fill and hand-off files: $(BLOCK)"
+	@$(call lay_out,flow/lib/finish.tcl,$(BUILD)/9_finish.log)
+	@$(STAGE_FIGURES) $(BUILD)/final_timing.rpt
+
+# The GDS is merged by KLayout from the final DEF and the kit's cell
+# layouts. The SRAMs have no layout and stay black boxes.
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+GDS_CELLS = $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/gds.py
+	@echo "GDS: $(BLOCK)"
+	@klayout -zz -r flow/lib/gds.py -rd def=$(BUILD)/final.def -rd out=$@ -rd top=$(BLOCK) \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/gds.log
+
+# One session a corner, so that each timing view holds its own corner's
+# delays. The slow session also writes the abstract and the hand-off files.
+$(BUILD)/views/kakapo_%.lib: $(BUILD)/final.odb flow/lib/views.tcl flow/lib/corners.tcl
+	@mkdir -p $(BUILD)/views
+	@echo "views at $(shell echo $* | tr a-z A-Z): $(BLOCK)"
+	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call lay_out,flow/lib/views.tcl,$(BUILD)/views/kakapo_$*.log)
+
+$(BUILD)/views/kakapo_ff.lib: $(BUILD)/views/kakapo_tt.lib
+$(BUILD)/views/kakapo_tt.lib: $(BUILD)/views/kakapo_ss.lib
+
+# The feed points of the IR run, where the M7 straps meet the assumed M8
+# straps, follow the outline, so they are written again with each layout.
+power-sources: $(BUILD)/final.odb scripts/power_sources.py
+	@python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(BLOCK)_power.toml
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK)
 
 # The drawn picture is reduced to a palette to keep the committed file small.
 doc/layout_placed.png: $(BUILD)/4_place.odb flow/lib/picture.tcl
@@ -97,10 +164,23 @@ CHECK_DB ?= $(BUILD)/3_scan_chains.odb
 check-floorplan: $(BUILD)/3_scan_chains.odb
 	@CHECK_DB=$(CHECK_DB) $(call check_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
-equivalence: $(BUILD)/4_place.odb
-	@$(call equivalence_inputs,$(BUILD)/4_place.odb,$(RTL_FILES))
-	@$(call equivalence_check)
-	@tail -3 $(EQUIV_DIR)/check.log
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: place-ci
+
+# Synthesis through scan stitching, then the constraints, macros and
+# supplies of the stitched placement.
+place-ci: $(BUILD)/3_scan_chains.odb
+	@CHECK_DB=$(BUILD)/3_scan_chains.odb $(call check_layout,scripts/check_place.tcl,$(BUILD)/check_place.log)
+
+# The netlist of the last stage in CI against the RTL. EQUIV_STAGE=4_place
+# takes the detailed placement instead.
+EQUIV_STAGE ?= 3_scan_chains
+
+equivalence: $(BUILD)/$(EQUIV_STAGE).odb
+	@$(call equivalence_check,$(BUILD)/$(EQUIV_STAGE).odb,$(RTL_FILES))
 
 clean-layout:
 	rm -rf $(BUILD)

@@ -65,14 +65,28 @@ set_output_delay {*}$ring_outside -min 0    $ring_out
 
 # ---------------------------------------------------------------- scan ports
 # scan_in reaches only the SI pins of scan flops, which load nothing while
-# scan_en is held at 0. The tester drives it only in shift mode, where it is
-# timed, so it launches no functional data here.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_en is held at 0, and nothing outside samples scan_out unless scan_en
+# is 1. Both ends are still given port delays on the clock of their chain,
+# so that every scan path is timed in this mode too (chains 0 to 14 on
+# clk_core, chain 15 on clk_ring).
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 
-# scan_out follows the last flop of each chain through its lockup latch. That
-# flop does toggle in this mode, but nothing outside samples scan_out unless
-# scan_en is 1, and the shift mode times it.
-set_false_path -to [get_ports {scan_out[*]}]
+# Each scan_out follows a negative-level lockup latch, which opens half a
+# period after the launching edge, so its budget is under half the period.
+set_input_delay  {*}$core_outside -max 500 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 250 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[15]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[15]}]
 
 # ---------------------------------------------------------------- clock crossings
 # clk_core and clk_ring are asynchronous. Every signal between them passes a

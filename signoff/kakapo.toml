@@ -2,7 +2,9 @@
 # kakapo.toml : sign-off configuration of the kakapo block
 # ----------------------------------------------------------------------------
 
-include = "signoff/kakapo.limits.toml"
+# The feed points of the IR run follow the outline and are written by
+# scripts/power_sources.py from the final DEF (make power-sources).
+include = ["signoff/kakapo.limits.toml", "signoff/kakapo_power.toml"]
 design  = "designs/kakapo.json"
 
 [files]
@@ -38,3 +40,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# The scan ports carry no functional data, but the functional mode still
+# times them so that no endpoint is left open. Chain 15 keeps the ring
+# ports' 4.0 ns. The core chains' inputs take the channel's 500 ps, and
+# their outputs 250 ps, because each leaves a negative-level lockup latch
+# that opens at the falling edge (555 ps), which leaves 271 ps to the pin.
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.250]

@@ -175,5 +175,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $report
 
+# The lockup latches join the supply rules of the grid.
+global_connect
+
 detailed_placement
 save_stage 3_scan_chains

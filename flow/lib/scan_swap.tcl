@@ -46,3 +46,6 @@ puts "scan swap: $swapped flops swapped, $left plain flops left"
 if {$left > 0} {
     error "scan swap: $left flops have no scan twin"
 }
+
+# The new flops join the supply rules of the grid.
+global_connect
