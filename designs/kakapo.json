@@ -59,6 +59,12 @@
       "sim/fakeram7_64x256.sv",
       "sim/ICGx1_ASAP7_75t_SL.sv",
       "sim/DLLx1_ASAP7_75t_SL.sv",
+      "tb/clock_reset.sv",
+      "tb/ring_host.sv",
+      "tb/chan_source.sv",
+      "tb/dec_sink.sv",
+      "tb/dec_checker.sv",
+      "tb/port_protocol.sv",
       "tb/kakapo_tb.sv"
     ],
     "inc": [],
