@@ -11,6 +11,8 @@ module chan_in
   input  logic         rst_n,
   input  logic         enable,
   input  logic         out_done,
+  input  logic         status_shown,
+  input  logic         dec_ready,
 
   // port
   input  logic [127:0] ch_data,
@@ -57,7 +59,7 @@ module chan_in
   logic [4:0] group_q;
 
   assign accepted  = valid_q && ready_q;
-  assign count_now = count_q + {7'd0, accepted};
+  assign count_now = out_done ? 8'd0 : count_q + {7'd0, accepted};
 
   always_ff @(posedge clk) begin
     if (!rst_n || out_done) begin
@@ -88,19 +90,27 @@ module chan_in
   // Ready
   // --------------------------------------------------------------------------
 
-  // The flop sees ch_valid only as the select of its own input mux, so a
-  // transfer of the last beat drops ch_ready at once and no beat is taken
-  // twice. Once a word has started it is completed even if ENABLE falls.
+  // The flop sees ch_valid and dec_ready only as selects of its own input
+  // mux. A transfer of the last channel beat drops ch_ready at once, so no
+  // beat is taken twice, and the transfer of the status beat raises it at
+  // once. Once a word has started it is completed even if ENABLE falls.
   logic ready_if_valid;
   logic ready_if_idle;
+  logic ready_if_taken;
+  logic ready_if_channel;
 
   always_comb begin
     ready_if_idle  = rst_n && count_now < 8'(BEATS) && (enable || count_now != 8'd0);
     ready_if_valid = ch_ready ? rst_n && count_now < 8'(BEATS - 1) : ready_if_idle;
+    ready_if_taken = rst_n && enable;
+  end
+
+  always_comb begin
+    ready_if_channel = ch_valid ? ready_if_valid : ready_if_idle;
   end
 
   always_ff @(posedge clk) begin
-    ch_ready <= ch_valid ? ready_if_valid : ready_if_idle;
+    ch_ready <= status_shown ? (dec_ready && ready_if_taken) : ready_if_channel;
   end
 
   // --------------------------------------------------------------------------

@@ -24,7 +24,7 @@ module cn_store #(
 
   // check-node units
   input  logic [LANES*20-1:0] planes,
-  output logic [19:0]        load_planes,
+  output logic               load_shift,
   output logic               load_bank,
   output logic [LANES-1:0]   load_bits
 );
@@ -81,12 +81,10 @@ module cn_store #(
     end
   end
 
-  logic [4:0] plane_q;
-  logic       bank_q;
+  logic bank_q;
 
   always_ff @(posedge clk) begin
     rd_addr <= 8'(8'd20 * load_layer) + 8'(read_plane);
-    plane_q <= read_plane;
   end
 
   always_ff @(posedge clk) begin
@@ -95,16 +93,15 @@ module cn_store #(
 
   assign load_bank = bank_q;
 
-  logic [19:0] pending_planes_q;
+  logic pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_planes_q <= '0;
-      load_planes      <= '0;
+      pending_q  <= 1'b0;
+      load_shift <= 1'b0;
     end else begin
-      pending_planes_q <= '0;
-      if (rd_en) pending_planes_q[plane_q] <= 1'b1;
-      load_planes <= pending_planes_q;
+      pending_q  <= rd_en;
+      load_shift <= pending_q;
     end
   end
 

@@ -6,16 +6,22 @@
 module cn_unit (
   input  logic        clk,
 
+  // slot and old index compare, one stage ahead
+  input  logic        slot2,
+  input  logic        bank2,
+  input  logic [4:0]  position2,
+
   // old message stage
-  input  logic        wrapped3,
-  input  logic        slot_flip,
   input  logic        bank3,
-  input  logic [4:0]  position3,
+  input  logic        visited3,
   output logic        old_sign,
   output logic [1:0]  old_magnitude,
 
+  // running index compare and update slot, one stage ahead
+  input  logic [4:0]  position5,
+  input  logic        update5,
+
   // update stage
-  input  logic        update6,
   input  logic        first6,
   input  logic [4:0]  position6,
   input  logic [2:0]  message,
@@ -33,7 +39,7 @@ module cn_unit (
 
   // state transfer, plane = 2 * field bit + slot
   output logic [19:0] planes,
-  input  logic [19:0] load_planes,
+  input  logic        load_shift,
   input  logic        load_bank,
   input  logic        load_bit
 );
@@ -46,45 +52,81 @@ module cn_unit (
     logic [1:0] min1;
   } cn_state_t;
 
-  cn_state_t running_q [0:1];
-  cn_state_t old_q     [0:1][0:1];
-  logic [1:0] gather_parity_q;
-  logic [1:0] parity_q;
+  cn_state_t   running_q [0:1];
+  logic [19:0] old_planes_q [0:1];
+  logic [1:0]  gather_parity_q;
+  logic [1:0]  parity_q;
 
-  // slot pipeline
-  logic slot3;
+  // --------------------------------------------------------------------------
+  // Slot pipeline
+  // --------------------------------------------------------------------------
+
+  logic slot3_q;
   logic slot4_q;
   logic slot5_q;
   logic slot6_q;
   logic slot7_q;
 
-  always_comb begin
-    slot3 = slot_flip ^ wrapped3;
-  end
-
   always_ff @(posedge clk) begin
-    slot4_q <= slot3;
+    slot3_q <= slot2;
+    slot4_q <= slot3_q;
     slot5_q <= slot4_q;
     slot6_q <= slot5_q;
     slot7_q <= slot6_q;
   end
 
-  // old message without the edge sign
-  cn_state_t old_state;
+  // --------------------------------------------------------------------------
+  // Old message
+  // --------------------------------------------------------------------------
 
+  // The index compare is made a stage early against the old state, which
+  // does not change while its layer runs, so the position broadcast does not
+  // sit in front of the magnitude select.
+  logic [19:0] old_early;
+  logic [19:0] old_late;
+  logic [4:0]  old_index;
+  logic        old_negative;
+  logic [1:0]  old_min1;
+  logic [1:0]  old_min2;
+  logic        old_match_q;
+
+  // fields 4 to 8 are the index, 9 the sign, 2 and 3 min2, 0 and 1 min1
   always_comb begin
-    old_state = old_q[bank3][slot3];
+    old_early = old_planes_q[bank2];
+    old_late  = old_planes_q[bank3];
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      old_index[bit_index] = old_early[2*(4 + bit_index) + int'(slot2)];
+    end
+    old_negative = old_late[18 + int'(slot3_q)];
+    old_min2     = {old_late[6 + int'(slot3_q)], old_late[4 + int'(slot3_q)]};
+    old_min1     = {old_late[2 + int'(slot3_q)], old_late[int'(slot3_q)]};
   end
 
   always_ff @(posedge clk) begin
-    old_sign      <= old_state.sign;
-    old_magnitude <= (position3 == old_state.index) ? old_state.min2 : old_state.min1;
+    old_match_q <= position2 == old_index;
   end
 
-  // running update
+  // zero on a first visit
+  always_ff @(posedge clk) begin
+    old_sign      <= old_negative;
+    old_magnitude <= !visited3    ? 2'd0 :
+                     old_match_q ? old_min2 : old_min1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Running update
+  // --------------------------------------------------------------------------
+
   cn_state_t  current;
   cn_state_t  updated;
   logic [1:0] magnitude;
+  logic [1:0] update6_q;
+
+  // the update enable of each slot is decoded a stage early into local flops
+  always_ff @(posedge clk) begin
+    update6_q[0] <= update5 && !slot5_q;
+    update6_q[1] <= update5 && slot5_q;
+  end
 
   always_comb begin
     current   = running_q[slot6_q];
@@ -108,19 +150,42 @@ module cn_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (update6) begin
-      running_q[slot6_q]       <= updated;
-      gather_parity_q[slot6_q] <= first6 ? old_decision : gather_parity_q[slot6_q] ^ old_decision;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (update6_q[slot]) begin
+        running_q[slot]       <= updated;
+        gather_parity_q[slot] <= first6 ? old_decision : gather_parity_q[slot] ^ old_decision;
+      end
     end
   end
 
-  // new message
+  // --------------------------------------------------------------------------
+  // New message
+  // --------------------------------------------------------------------------
+
+  // The index compare is made a stage early. The first scatter read reaches
+  // that stage while the last gather update of the same slot may still be
+  // in flight, so the compare takes the updated index in that case.
+  logic [4:0] index_early;
+  logic       new_match_q;
+
   always_comb begin
-    new_sign      = current.sign ^ message[2];
-    new_magnitude = (position6 == current.index) ? current.min2 : current.min1;
+    if (update6_q[slot5_q]) index_early = updated.index;
+    else                               index_early = running_q[slot5_q].index;
   end
 
-  // exact parity of the layer
+  always_ff @(posedge clk) begin
+    new_match_q <= position5 == index_early;
+  end
+
+  always_comb begin
+    new_sign      = current.sign ^ message[2];
+    new_magnitude = new_match_q ? current.min2 : current.min1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Parity and state transfer
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (gather_end) begin
       parity_q <= gather_parity_q;
@@ -131,7 +196,6 @@ module cn_unit (
 
   assign parity = parity_q;
 
-  // state planes
   always_comb begin
     for (int field = 0; field < 10; field++) begin
       for (int slot = 0; slot < 2; slot++) begin
@@ -140,12 +204,9 @@ module cn_unit (
     end
   end
 
+  // planes arrive in order, so the first one ends up in bit 0
   always_ff @(posedge clk) begin
-    for (int field = 0; field < 10; field++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (load_planes[2*field+slot]) old_q[load_bank][slot][field] <= load_bit;
-      end
-    end
+    if (load_shift) old_planes_q[load_bank] <= {load_bit, old_planes_q[load_bank][19:1]};
   end
 
 endmodule

@@ -15,7 +15,7 @@ module cyc_shift #(
   output logic [LANES*WIDTH-1:0] dout
 );
 
-  localparam int HIGH_LEVELS = $clog2(LANES) - 3;
+  localparam int HIGH_LEVELS = (LANES > 64) ? 4 : (LANES > 32) ? 3 : (LANES > 16) ? 2 : 1;
 
   logic [LANES*WIDTH-1:0] low  [0:3];
   logic [LANES*WIDTH-1:0] high [0:HIGH_LEVELS];

@@ -174,7 +174,8 @@ module dec_out
   end
 
   always_ff @(posedge clk) begin
-    {dec_last, dec_data} <= dec_ready ? head : hold_or_fill;
+    if (!rst_n) {dec_last, dec_data} <= '0;
+    else        {dec_last, dec_data} <= dec_ready ? head : hold_or_fill;
   end
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,6 @@ module dec_word
   input  logic [2*LANES-1:0] channel,
   input  logic [LANES-1:0]   snapshot,
   input  logic               from_snapshot,
-  input  logic               take,
   output logic [LANES-1:0]   decisions_now,
   output logic [LANES-1:0]   decisions
 );
@@ -24,8 +23,9 @@ module dec_word
     end
   end
 
+  // the clock is gated in the top to the cycles that take a word
   always_ff @(posedge clk) begin
-    if (take) decisions <= decisions_now;
+    decisions <= decisions_now;
   end
 
 endmodule

@@ -142,28 +142,38 @@ module kakapo (
   logic map_spread;
   logic decoding;
   logic unloading;
+  logic layer_start;
+  logic load_done;
+  logic counting;
+  logic decide_take;
 
   logic clk_lanes;
   logic clk_cnu;
   logic clk_shift;
   logic clk_synd;
   logic clk_cns;
-  logic clk_map;
+  logic clk_map_stage;
+  logic clk_map_copy;
+  logic clk_count;
+  logic clk_decide;
   logic clk_word;
   logic clk_out;
   logic clk_chin;
 
   assign core_rst = !core_rst_n;
 
-  clk_gate u_cg_lanes (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_lanes));
-  clk_gate u_cg_cnu   (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_cnu));
-  clk_gate u_cg_shift (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_shift));
-  clk_gate u_cg_synd  (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_synd));
-  clk_gate u_cg_cns   (.clk(clk_core), .en(transfer_start | transfer_busy | core_rst), .test_en(scan_en), .gclk(clk_cns));
-  clk_gate u_cg_map   (.clk(clk_core), .en(map_capture | map_spread | core_rst),       .test_en(scan_en), .gclk(clk_map));
-  clk_gate u_cg_word  (.clk(clk_core), .en(decoding | core_rst),                       .test_en(scan_en), .gclk(clk_word));
-  clk_gate u_cg_out   (.clk(clk_core), .en(unloading | core_rst),                      .test_en(scan_en), .gclk(clk_out));
-  clk_gate u_cg_chin  (.clk(clk_core), .en(ch_ready | core_rst),                       .test_en(scan_en), .gclk(clk_chin));
+  clk_gate u_cg_lanes     (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_lanes));
+  clk_gate u_cg_cnu       (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_cnu));
+  clk_gate u_cg_shift     (.clk(clk_core), .en(pipe_active | core_rst),                    .test_en(scan_en), .gclk(clk_shift));
+  clk_gate u_cg_synd      (.clk(clk_core), .en(pipe_active | layer_start | core_rst),      .test_en(scan_en), .gclk(clk_synd));
+  clk_gate u_cg_cns       (.clk(clk_core), .en(transfer_start | transfer_busy | core_rst), .test_en(scan_en), .gclk(clk_cns));
+  clk_gate u_cg_map_stage (.clk(clk_core), .en(map_capture | core_rst),                    .test_en(scan_en), .gclk(clk_map_stage));
+  clk_gate u_cg_map_copy  (.clk(clk_core), .en(map_spread | core_rst),                     .test_en(scan_en), .gclk(clk_map_copy));
+  clk_gate u_cg_count     (.clk(clk_core), .en(counting | core_rst),                       .test_en(scan_en), .gclk(clk_count));
+  clk_gate u_cg_decide    (.clk(clk_core), .en(decide_take | core_rst),                    .test_en(scan_en), .gclk(clk_decide));
+  clk_gate u_cg_word      (.clk(clk_core), .en(decoding | load_done | core_rst),           .test_en(scan_en), .gclk(clk_word));
+  clk_gate u_cg_out       (.clk(clk_core), .en(unloading | core_rst),                      .test_en(scan_en), .gclk(clk_out));
+  clk_gate u_cg_chin      (.clk(clk_core), .en(ch_ready | core_rst),                       .test_en(scan_en), .gclk(clk_chin));
 
   // --------------------------------------------------------------------------
   // Channel input
@@ -174,25 +184,26 @@ module kakapo (
   logic [127:0] in_ch_wr_data;
   logic [2:0]   in_sum_wr_en;
   logic [5:0]   in_sum_wr_addr;
-  logic         load_done;
   logic         loading;
 
   chan_in u_chan_in (
-    .clk         (clk_core),
-    .clk_data    (clk_chin),
-    .rst_n       (core_rst_n),
-    .enable      (enable),
-    .out_done    (word_done),
-    .ch_data     (ch_data),
-    .ch_valid    (ch_valid),
-    .ch_ready    (ch_ready),
-    .ch_wr_en    (in_ch_wr_en),
-    .ch_wr_addr  (in_ch_wr_addr),
-    .ch_wr_data  (in_ch_wr_data),
-    .sum_wr_en   (in_sum_wr_en),
-    .sum_wr_addr (in_sum_wr_addr),
-    .load_done   (load_done),
-    .loading     (loading)
+    .clk          (clk_core),
+    .clk_data     (clk_chin),
+    .rst_n        (core_rst_n),
+    .enable       (enable),
+    .out_done     (word_done),
+    .status_shown (dec_valid & dec_last),
+    .dec_ready    (dec_ready),
+    .ch_data      (ch_data),
+    .ch_valid     (ch_valid),
+    .ch_ready     (ch_ready),
+    .ch_wr_en     (in_ch_wr_en),
+    .ch_wr_addr   (in_ch_wr_addr),
+    .ch_wr_data   (in_ch_wr_data),
+    .sum_wr_en    (in_sum_wr_en),
+    .sum_wr_addr  (in_sum_wr_addr),
+    .load_done    (load_done),
+    .loading      (loading)
   );
 
   assign busy = loading | decoding;
@@ -206,7 +217,6 @@ module kakapo (
   logic [255:0] map_rd_data;
   logic         map_wr_en;
   logic [5:0]   map_wr_addr;
-  logic         layer_start;
   logic         snap_pending;
   logic         iteration_go;
   logic         iteration_stop;
@@ -233,6 +243,7 @@ module kakapo (
 
   round_seq u_round_seq (
     .clk                  (clk_core),
+    .clk_word             (clk_word),
     .rst_n                (core_rst_n),
     .load_done            (load_done),
     .out_done             (word_done),
@@ -286,11 +297,10 @@ module kakapo (
   map_bank #(
     .COPIES (COPIES)
   ) u_map_bank (
-    .clk      (clk_map),
-    .capture  (map_capture),
-    .map_word (map_word),
-    .spread   (map_spread),
-    .maps     (maps)
+    .clk_capture (clk_map_stage),
+    .clk_spread  (clk_map_copy),
+    .map_word    (map_word),
+    .maps        (maps)
   );
 
   // --------------------------------------------------------------------------
@@ -303,6 +313,7 @@ module kakapo (
   logic [7:0] ls_ch_rd_addr;
   logic [2:0] ls_sum_wr_en;
   logic [5:0] ls_sum_wr_addr;
+  logic       ls_sum_wr_scatter;
   logic [1:0] es_rd_en;
   logic [7:0] es_rd_addr;
   logic [1:0] es_wr_en;
@@ -315,12 +326,13 @@ module kakapo (
   logic [2:0] forward_hi;
   logic [2:0] backward_lo;
   logic [2:0] backward_hi;
-  logic [63:0] wrapped3;
-  logic       slot_flip3;
+  logic [63:0] slot2;
   logic       bank3;
-  logic [4:0] position3;
-  logic       visited4;
-  logic       update6;
+  logic       bank2;
+  logic [4:0] position2;
+  logic       visited3;
+  logic       update5;
+  logic [4:0] position5;
   logic       first6;
   logic [4:0] position6;
   logic       toggle7;
@@ -357,6 +369,7 @@ module kakapo (
     .ch_rd_addr      (ls_ch_rd_addr),
     .sum_wr_en       (ls_sum_wr_en),
     .sum_wr_addr     (ls_sum_wr_addr),
+    .sum_wr_scatter  (ls_sum_wr_scatter),
     .es_rd_en        (es_rd_en),
     .es_rd_addr      (es_rd_addr),
     .es_wr_en        (es_wr_en),
@@ -369,12 +382,13 @@ module kakapo (
     .forward_hi      (forward_hi),
     .backward_lo     (backward_lo),
     .backward_hi     (backward_hi),
-    .wrapped3        (wrapped3),
-    .slot_flip3      (slot_flip3),
+    .slot2           (slot2),
     .bank3           (bank3),
-    .position3       (position3),
-    .visited4        (visited4),
-    .update6         (update6),
+    .bank2           (bank2),
+    .position2       (position2),
+    .visited3        (visited3),
+    .update5         (update5),
+    .position5       (position5),
     .first6          (first6),
     .position6       (position6),
     .toggle7         (toggle7),
@@ -446,7 +460,7 @@ module kakapo (
   logic [255:0] sum_wr_data;
   logic [255:0] scatter_sums;
 
-  // sources are never active together, and an idle one drives zeros
+  // the sources are never active in one cycle
   always_comb begin
     ch_rd_en    = ls_ch_rd_en | rs_ch_rd_en | do_ch_rd_en;
     ch_rd_addr  = (ls_ch_rd_en ? ls_ch_rd_addr : 8'd0) |
@@ -460,12 +474,12 @@ module kakapo (
     sum_wr_addr = (|in_sum_wr_en ? in_sum_wr_addr : 6'd0) |
                   (|rs_sum_wr_en ? rs_sum_wr_addr : 6'd0) |
                   (|ls_sum_wr_en ? ls_sum_wr_addr : 6'd0);
-    sum_wr_data = |ls_sum_wr_en ? scatter_sums : rs_sum_wr_data;
+    sum_wr_data = ls_sum_wr_scatter ? scatter_sums : rs_sum_wr_data;
   end
 
   ram_256x128 u_ram_ch (
     .clk     (clk_core),
-    .rd_en   (ch_rd_en),
+    .rd_en   (ch_rd_en & !in_ch_wr_en),
     .rd_addr (ch_rd_addr),
     .rd_data (ch_rd_data),
     .wr_en   (in_ch_wr_en),
@@ -475,7 +489,7 @@ module kakapo (
 
   ram_64x256 u_ram_sum0 (
     .clk     (clk_core),
-    .rd_en   (sum_rd_en[0]),
+    .rd_en   (sum_rd_en[0] & !sum_wr_en[0]),
     .rd_addr (sum_rd_addr),
     .rd_data (sum_rd_data[0]),
     .wr_en   (sum_wr_en[0]),
@@ -485,7 +499,7 @@ module kakapo (
 
   ram_64x256 u_ram_sum1 (
     .clk     (clk_core),
-    .rd_en   (sum_rd_en[1]),
+    .rd_en   (sum_rd_en[1] & !sum_wr_en[1]),
     .rd_addr (sum_rd_addr),
     .rd_data (sum_rd_data[1]),
     .wr_en   (sum_wr_en[1]),
@@ -495,7 +509,7 @@ module kakapo (
 
   ram_64x256 u_ram_sum2 (
     .clk     (clk_core),
-    .rd_en   (sum_rd_en[2]),
+    .rd_en   (sum_rd_en[2] & !sum_wr_en[2]),
     .rd_addr (sum_rd_addr),
     .rd_data (sum_rd_data[2]),
     .wr_en   (sum_wr_en[2]),
@@ -526,7 +540,6 @@ module kakapo (
   logic [63:0] snap_rd_data;
   logic        snap_wr_en;
   logic [7:0]  snap_wr_addr;
-  logic        decide_take;
   logic        decide_from_snapshot;
 
   always_comb begin
@@ -542,7 +555,7 @@ module kakapo (
 
   ram_256x64 u_ram_snp (
     .clk     (clk_core),
-    .rd_en   (snap_rd_en),
+    .rd_en   (snap_rd_en & !snap_wr_en),
     .rd_addr (snap_rd_addr),
     .rd_data (snap_rd_data),
     .wr_en   (snap_wr_en),
@@ -553,12 +566,11 @@ module kakapo (
   dec_word #(
     .LANES (LANES)
   ) u_dec_word (
-    .clk           (clk_word),
+    .clk           (clk_decide),
     .sums          (sum_word),
     .channel       (ch_rd_data),
     .snapshot      (snap_rd_data),
     .from_snapshot (decide_from_snapshot),
-    .take          (decide_take),
     .decisions_now (decisions_now),
     .decisions     (decisions)
   );
@@ -569,7 +581,7 @@ module kakapo (
 
   ram_64x256 u_ram_map (
     .clk     (clk_core),
-    .rd_en   (map_rd_en),
+    .rd_en   (map_rd_en & !map_wr_en),
     .rd_addr (map_rd_addr),
     .rd_data (map_rd_data),
     .wr_en   (map_wr_en),
@@ -634,7 +646,7 @@ module kakapo (
 
   ram_256x64 u_ram_esa (
     .clk     (clk_core),
-    .rd_en   (es_rd_en[0]),
+    .rd_en   (es_rd_en[0] & !es_wr_en[0]),
     .rd_addr (es_rd_addr),
     .rd_data (es_rd_data[0]),
     .wr_en   (es_wr_en[0]),
@@ -644,7 +656,7 @@ module kakapo (
 
   ram_256x64 u_ram_esb (
     .clk     (clk_core),
-    .rd_en   (es_rd_en[1]),
+    .rd_en   (es_rd_en[1] & !es_wr_en[1]),
     .rd_addr (es_rd_addr),
     .rd_data (es_rd_data[1]),
     .wr_en   (es_wr_en[1]),
@@ -668,7 +680,7 @@ module kakapo (
   logic [4*LANES-1:0]  lane_sum;
   logic [2*LANES-1:0]  lane_parity;
   logic [20*LANES-1:0] lane_planes;
-  logic [19:0]         load_planes;
+  logic                load_shift;
   logic                load_bank;
   logic [LANES-1:0]    load_bits;
 
@@ -680,7 +692,6 @@ module kakapo (
       .old_sign      (lane_old_sign[lane]),
       .old_magnitude (lane_old_magnitude[2*lane +: 2]),
       .edge_sign     (edge_signs[lane]),
-      .visited       (visited4),
       .map           (maps[192*(lane/16) +: 192]),
       .new_sign      (lane_new_sign[lane]),
       .new_magnitude (lane_new_magnitude[2*lane +: 2]),
@@ -692,13 +703,15 @@ module kakapo (
 
     cn_unit u_cn (
       .clk           (clk_cnu),
-      .wrapped3      (wrapped3[lane]),
-      .slot_flip     (slot_flip3),
+      .slot2         (slot2[lane]),
       .bank3         (bank3),
-      .position3     (position3),
+      .visited3      (visited3),
+      .bank2         (bank2),
+      .position2     (position2),
       .old_sign      (lane_old_sign[lane]),
       .old_magnitude (lane_old_magnitude[2*lane +: 2]),
-      .update6       (update6),
+      .position5     (position5),
+      .update5       (update5),
       .first6        (first6),
       .position6     (position6),
       .message       (lane_message[3*lane +: 3]),
@@ -710,7 +723,7 @@ module kakapo (
       .gather_end    (gather_end),
       .parity        (lane_parity[2*lane +: 2]),
       .planes        (lane_planes[20*lane +: 20]),
-      .load_planes   (load_planes),
+      .load_shift    (load_shift),
       .load_bank     (load_bank),
       .load_bit      (load_bits[lane])
     );
@@ -746,14 +759,14 @@ module kakapo (
     .wr_addr     (cns_wr_addr),
     .wr_data     (cns_wr_data),
     .planes      (lane_planes),
-    .load_planes (load_planes),
+    .load_shift  (load_shift),
     .load_bank   (load_bank),
     .load_bits   (load_bits)
   );
 
   ram_256x64 u_ram_cns (
     .clk     (clk_core),
-    .rd_en   (cns_rd_en),
+    .rd_en   (cns_rd_en & !cns_wr_en),
     .rd_addr (cns_rd_addr),
     .rd_data (cns_rd_data),
     .wr_en   (cns_wr_en),
@@ -769,6 +782,7 @@ module kakapo (
     .LANES (LANES)
   ) u_syndrome (
     .clk            (clk_synd),
+    .clk_count      (clk_count),
     .rst_n          (core_rst_n),
     .scatter_end    (scatter_end),
     .scatter_layer  (scatter_layer),
@@ -787,7 +801,32 @@ module kakapo (
     .shift_b        (correct_shift_b),
     .iteration_end  (iteration_end),
     .weight         (weight),
-    .weight_valid   (weight_valid)
+    .weight_valid   (weight_valid),
+    .counting       (counting)
   );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A read masked by a write is a design error once the first reset has
+  // been seen. The flag starts clear, so a random start trips no check.
+  logic       checks_on = 1'b0;
+  logic [8:0] read_requests;
+  logic [8:0] write_requests;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
+  assign read_requests  = {ch_rd_en, sum_rd_en, snap_rd_en, map_rd_en, es_rd_en, cns_rd_en};
+  assign write_requests = {in_ch_wr_en, sum_wr_en, snap_wr_en, map_wr_en, es_wr_en, cns_wr_en};
+
+  always_ff @(posedge clk_core) begin
+    if (checks_on && core_rst_n) begin
+      single_access: assert ((read_requests & write_requests) == 9'd0)
+        else $error("kakapo: read and write of one SRAM in one cycle: %b", read_requests & write_requests);
+    end
+  end
 
 endmodule

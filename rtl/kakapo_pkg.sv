@@ -22,7 +22,7 @@ package kakapo_pkg;
     logic signed [4:0] total;
     weight = channel[0] ? 5'sd2 : 5'sd1;
     if (channel[1]) weight = -weight;
-    total = $signed({sum[3], sum}) + weight;
+    total = signed'({sum[3], sum}) + weight;
     if (total == 5'sd0) return channel[1];
     return total[4];
   endfunction
@@ -30,7 +30,7 @@ package kakapo_pkg;
   // signed value of a sign-magnitude message
   function automatic logic signed [5:0] message_value(input logic sign, input logic [1:0] magnitude);
     logic signed [5:0] value;
-    value = $signed({4'd0, magnitude});
+    value = signed'({4'd0, magnitude});
     return sign ? -value : value;
   endfunction
 

@@ -7,6 +7,7 @@ module round_seq
   import kakapo_pkg::*;
 (
   input  logic         clk,
+  input  logic         clk_word,
   input  logic         rst_n,
 
   // word flow
@@ -87,7 +88,7 @@ module round_seq
   logic        converged_q;
   logic        pass_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (state_q == MAP_CAPTURE) begin
       limit_q    <= (map_control[5:0] == 6'd0) ? 6'd1 : map_control[5:0];
       restart_q  <= map_control[6];
@@ -123,8 +124,7 @@ module round_seq
       COMMIT:      if (pass_done) state_next = ROUND_END;
       ROUND_END:   state_next = (last_q || round_q == 4'd15) ? OUTPUT : MAP_READ;
       OUTPUT:      state_next = FINISH;
-      FINISH:      if (out_done) state_next = IDLE;
-      default:     state_next = IDLE;
+      default:     if (out_done) state_next = IDLE;
     endcase
   end
 
@@ -158,7 +158,7 @@ module round_seq
   // Iterations, best weight, snapshot
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (state_q == IDLE) begin
       total_q     <= '0;
       best_q      <= 11'd1025;
@@ -170,7 +170,7 @@ module round_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (state_q == MAP_READ) begin
       iteration_q <= '0;
     end else if (weight_valid) begin
@@ -178,7 +178,7 @@ module round_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (!rst_n || state_q == MAP_READ) begin
       snap_pending <= 1'b0;
     end else if (weight_valid) begin
@@ -259,7 +259,7 @@ module round_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) step_q[stage] <= '0;
       pass_started_q <= 1'b0;
@@ -315,7 +315,7 @@ module round_seq
   // Status word
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_word) begin
     if (!rst_n) begin
       status <= '0;
     end else if (state_q == DECODE && iteration_stop) begin

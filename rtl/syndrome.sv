@@ -9,6 +9,7 @@ module syndrome
   parameter int LANES = 64
 ) (
   input  logic                 clk,
+  input  logic                 clk_count,
   input  logic                 rst_n,
 
   // own layer
@@ -32,7 +33,8 @@ module syndrome
   input  logic                 iteration_end,
 
   output logic [10:0]          weight,
-  output logic                 weight_valid
+  output logic                 weight_valid,
+  output logic                 counting
 );
 
   localparam int CHECKS = 2 * LANES;
@@ -166,26 +168,25 @@ module syndrome
     for (int layer = 0; layer < LAYERS; layer++) all_checks[layer*CHECKS +: CHECKS] = parity_q[layer];
   end
 
-  always_ff @(posedge clk) begin
-    if (count_q[0]) begin
-      for (int group = 0; group < GROUPS; group++) group_q[group] <= ones16(all_checks[16*group +: 16]);
+  // The three adder stages run on a clock that is gated in the top to the
+  // three cycles after the last correction. The rows hold still through
+  // those cycles, so each stage is right by the time the next one takes it.
+  assign counting = |count_q[2:0];
+
+  always_ff @(posedge clk_count) begin
+    for (int group = 0; group < GROUPS; group++) group_q[group] <= ones16(all_checks[16*group +: 16]);
+  end
+
+  always_ff @(posedge clk_count) begin
+    for (int block = 0; block < GROUPS/8; block++) begin
+      block_q[block] <= sum8({group_q[8*block+7], group_q[8*block+6], group_q[8*block+5], group_q[8*block+4],
+                              group_q[8*block+3], group_q[8*block+2], group_q[8*block+1], group_q[8*block]});
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (count_q[1]) begin
-      for (int block = 0; block < GROUPS/8; block++) begin
-        block_q[block] <= sum8({group_q[8*block+7], group_q[8*block+6], group_q[8*block+5], group_q[8*block+4],
-                                group_q[8*block+3], group_q[8*block+2], group_q[8*block+1], group_q[8*block]});
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (count_q[2]) begin
-      weight <= sum_blocks({block_q[7], block_q[6], block_q[5], block_q[4],
-                            block_q[3], block_q[2], block_q[1], block_q[0]});
-    end
+  always_ff @(posedge clk_count) begin
+    weight <= sum_blocks({block_q[7], block_q[6], block_q[5], block_q[4],
+                          block_q[3], block_q[2], block_q[1], block_q[0]});
   end
 
   assign weight_valid = count_q[3];

@@ -14,7 +14,6 @@ module vn_lane
   input  logic         old_sign,
   input  logic [1:0]   old_magnitude,
   input  logic         edge_sign,
-  input  logic         visited,
 
   // map lookup stage
   input  logic [191:0] map,
@@ -43,18 +42,22 @@ module vn_lane
   logic       decision7_q;
 
   // old message and extrinsic
-  logic              old_negative;
-  logic signed [5:0] old_value;
-  logic signed [5:0] difference;
+  // Both signs of the old message are worked out ahead, so the edge sign,
+  // which comes late from its SRAM, only selects between them.
+  logic signed [5:0] sum_wide;
+  logic signed [5:0] magnitude_wide;
+  logic [3:0]        if_positive;
+  logic [3:0]        if_negative;
 
   always_comb begin
-    old_negative = old_sign ^ edge_sign;
-    old_value    = visited ? message_value(old_negative, old_magnitude) : 6'sd0;
-    difference   = $signed({{2{sum_in[3]}}, sum_in}) - old_value;
+    sum_wide       = signed'({{2{sum_in[3]}}, sum_in});
+    magnitude_wide = signed'({4'd0, old_magnitude});
+    if_positive    = sat7(sum_wide - magnitude_wide);
+    if_negative    = sat7(sum_wide + magnitude_wide);
   end
 
   always_ff @(posedge clk) begin
-    extrinsic_q <= sat7(difference);
+    extrinsic_q <= (old_sign ^ edge_sign) ? if_negative : if_positive;
     channel5_q  <= channel_in;
     decision5_q <= decide(sum_in, channel_in);
   end
@@ -96,7 +99,7 @@ module vn_lane
   logic signed [5:0] total;
 
   always_comb begin
-    total = $signed({{2{extrinsic6_q[3]}}, extrinsic6_q}) + message_value(new_sign, new_magnitude);
+    total = signed'({{2{extrinsic6_q[3]}}, extrinsic6_q}) + message_value(new_sign, new_magnitude);
   end
 
   always_ff @(posedge clk) begin
