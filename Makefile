@@ -168,7 +168,11 @@ check-floorplan: $(BUILD)/3_scan_chains.odb
 # Continuous integration
 # ============================================================================
 
-.PHONY: place-ci
+.PHONY: place-ci ci
+
+# The landing checks, one verdict line each.
+ci:
+	@bash scripts/ci_steps.sh
 
 # Synthesis through scan stitching, then the constraints, macros and
 # supplies of the stitched placement.
@@ -184,3 +188,156 @@ equivalence: $(BUILD)/$(EQUIV_STAGE).odb
 
 clean-layout:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Netlist and layout checks
+# ============================================================================
+# Each check prints a PASS or FAIL line for every item it judges and fails on
+# any FAIL or on anything it cannot read or run. SCAN_NETLIST, XPROP_NETLIST,
+# POWER_NETLIST, LAYOUT_DB, VIEWS_DIR and STACK_BUILD hold other inputs to the
+# same checks.
+
+include tools/checks.mk
+
+OWN_CHECKS := check-scan check-xprop check-clock-tree check-layout-figures \
+              check-idle-power check-views check-stack-flat check-clock-slew
+
+.PHONY: checks $(OWN_CHECKS)
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_CORNERS := SS TT FF
+CELL_MODELS   := $(CHECKS_DIR)/cells/cells.v
+SIM_MODELS    := $(CELL_MODELS) $(wildcard sim/*.sv)
+CORE_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("designs/$(BLOCK).json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+SCAN_NETLIST  ?= $(BUILD)/final.v
+XPROP_NETLIST ?= $(BUILD)/final.v
+POWER_NETLIST ?= $(BUILD)/final.v
+LAYOUT_DB     ?= $(BUILD)/final.odb
+VIEWS_DIR     ?= $(BUILD)/views
+STACK_BUILD   ?= build/$(BLOCK)_stack
+VIEW_SLEW     ?= 10
+VIEW_LOAD     ?= 23.04
+
+checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+$(CELL_MODELS): scripts/cell_models.sh $(wildcard sim/*.sv)
+	@scripts/cell_models.sh $(CHECKS_DIR)/cells
+
+# Scan shift through every chain, with the chains traced in the netlist and
+# a pattern longer than twice the longest chain.
+check-scan: $(CELL_MODELS)
+	@rm -f $(CHECKS_DIR)/scan_chains.json
+	@python3 scripts/scan_trace.py --netlist $(SCAN_NETLIST) --models $(SIM_MODELS) \
+	    --record $(BUILD)/scan_chains.txt --out $(CHECKS_DIR)/scan_chains.json; traced=$$?; \
+	cycles=$$(python3 -c 'import json, sys; print(2 * max(c["length"] for c in json.load(open(sys.argv[1]))) + 100)' \
+	    $(CHECKS_DIR)/scan_chains.json) || { echo "FAIL scan: no chain traced"; exit 1; }; \
+	( $(call simulate,scan_flush_tb,$(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_flush_tb.sv,+cycles=$$cycles,$(CHECKS_DIR)/scan_flush.log) ) \
+	    || { echo "FAIL scan: simulation failed"; exit 1; }; \
+	python3 scripts/scan_flush.py --chains $(CHECKS_DIR)/scan_chains.json --log $(CHECKS_DIR)/scan_flush.log \
+	    && exit $$traced
+
+XPROP_ITEMS := ch_ready dec_valid dec_last ring_out_valid $(foreach chain,$(shell seq 0 15),scan_out[$(chain)]) \
+               "ch_ready after enable"
+
+# Unknown control outputs after both resets, on the RTL and on the netlist.
+check-xprop: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	( $(call simulate,xprop_tb,$(wildcard sim/*.sv) $(RTL_FILES) tb/xprop_tb.sv,,$(CHECKS_DIR)/xprop_rtl.log) ) || status=1; \
+	python3 scripts/sim_verdict.py --log $(CHECKS_DIR)/xprop_rtl.log --label rtl --done "XPROP DONE" \
+	    --items $(XPROP_ITEMS) || status=1; \
+	( $(call simulate,xprop_tb,$(SIM_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv,,$(CHECKS_DIR)/xprop_netlist.log) ) || status=1; \
+	python3 scripts/sim_verdict.py --log $(CHECKS_DIR)/xprop_netlist.log --label netlist --done "XPROP DONE" \
+	    --items $(XPROP_ITEMS) || status=1; \
+	exit $$status
+
+# Insertion delay and skew of both clocks, one session a corner.
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    ( CHECK_CORNER=$$corner $(call layout_session,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/clock_tree_$$corner.log) ) \
+	        || status=1; \
+	done; \
+	exit $$status
+
+check-layout-figures:
+	@mkdir -p $(CHECKS_DIR)
+	@LAYOUT_DB=$(LAYOUT_DB) $(call layout_session,scripts/check_layout_figures.tcl,$(CHECKS_DIR)/layout_figures.log)
+
+# Idle against full-load standard-cell power, from the testbench's idle and
+# workload runs on the netlist. The idle dump is large and is removed once read.
+check-idle-power: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call bench_vcd,$(SIM_MODELS) $(POWER_NETLIST) tb/kakapo_tb.sv,+test=idle +period_ns=$(CORE_PERIOD),$(CHECKS_DIR)/power_idle.log,$(CHECKS_DIR)/power_idle.vcd)
+	@$(call bench_saif,$(SIM_MODELS) $(POWER_NETLIST) tb/kakapo_tb.sv,+test=workload +period_ns=$(CORE_PERIOD),$(CHECKS_DIR)/power_workload.log,$(CHECKS_DIR)/power_workload.saif)
+	@span=$$(python3 scripts/idle_power.py --window $(CHECKS_DIR)/power_idle.log) || { echo "$$span"; exit 1; }; \
+	( POWER_ACTIVITY=$(CHECKS_DIR)/power_idle.vcd POWER_WINDOW=idle POWER_SPAN_NS=$$span \
+	  POWER_FIGURES=$(CHECKS_DIR)/power_idle.txt \
+	  $(call layout_session,scripts/check_power_window.tcl,$(CHECKS_DIR)/power_idle_session.log) ) || exit 1; \
+	rm -f $(CHECKS_DIR)/power_idle.vcd; \
+	( POWER_ACTIVITY=$(CHECKS_DIR)/power_workload.saif POWER_WINDOW=workload \
+	  POWER_FIGURES=$(CHECKS_DIR)/power_workload.txt \
+	  $(call layout_session,scripts/check_power_window.tcl,$(CHECKS_DIR)/power_workload_session.log) ) || exit 1; \
+	python3 scripts/idle_power.py --logs $(CHECKS_DIR)/power_idle.log $(CHECKS_DIR)/power_workload.log \
+	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt
+
+# Boundary arcs of each timing view against the routed block at its corner.
+check-views:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    name=$$(echo $$corner | tr A-Z a-z); \
+	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/$(BLOCK)_$$name.lib --corner $$corner \
+	        --plan $(CHECKS_DIR)/views_$${name}_arcs.txt || { status=1; continue; }; \
+	    rm -f $(CHECKS_DIR)/views_$${name}_block.txt; \
+	    ( CHECK_CORNER=$$corner VIEW_PLAN=$(CHECKS_DIR)/views_$${name}_arcs.txt \
+	      VIEW_FIGURES=$(CHECKS_DIR)/views_$${name}_block.txt VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) \
+	      $(call layout_session,scripts/check_views.tcl,$(CHECKS_DIR)/views_$$name.log) ) || { status=1; continue; }; \
+	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/$(BLOCK)_$$name.lib --corner $$corner \
+	        --figures $(CHECKS_DIR)/views_$${name}_block.txt --slew $(VIEW_SLEW) --load $(VIEW_LOAD) || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing of the routed stack against timing from the block's views,
+# one pair of sessions a corner. The view session runs first, because it
+# writes the names of the stack's boundary nets.
+STACK_INPUTS = $(STACK_BUILD)/final.v $(STACK_BUILD)/final.spef $(BUILD)/final.v $(BUILD)/final.spef \
+               $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+
+check-stack-flat:
+	@python3 scripts/check_stack_flat.py --inputs $(STACK_INPUTS)
+	@mkdir -p $(STACK_BUILD)/checks
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    name=$$(echo $$corner | tr A-Z a-z); \
+	    rm -f $(STACK_BUILD)/checks/stack_*_$$name.txt; \
+	    for mode in liberty flat; do \
+	        ( CHECK_CORNER=$$corner STACK_MODE=$$mode STACK_DIR=$(STACK_BUILD) \
+	          STACK_NETS=$(STACK_BUILD)/checks/stack_nets_$$name.txt \
+	          STACK_FIGURES=$(STACK_BUILD)/checks/stack_$${mode}_$$name.txt \
+	          $(call layout_session,scripts/stack_timing.tcl,$(STACK_BUILD)/checks/stack_$${mode}_$$name.log) ) \
+	            || status=1; \
+	    done; \
+	    python3 scripts/check_stack_flat.py --corner $$corner --flat $(STACK_BUILD)/checks/stack_flat_$$name.txt \
+	        --liberty $(STACK_BUILD)/checks/stack_liberty_$$name.txt || status=1; \
+	done; \
+	exit $$status
+
+# Clock-path slew, judged only where the constraints set a limit for it.
+check-clock-slew:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    ( CHECK_CORNER=$$corner $(call layout_session,scripts/check_clock_slew.tcl,$(CHECKS_DIR)/clock_slew_$$corner.log) ) \
+	        || status=1; \
+	done; \
+	exit $$status

@@ -74,3 +74,19 @@ files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_chain_tb.sv"]
 plusargs = ["+test=chain"]
+
+# ---------------------------------------------------------------- coverage
+# The code table's layer orders keep the last four columns of each layer out
+# of the first four of the next, so a scatter write is never pending when the
+# next gather reads its word. The scoreboard stall and the checker behind the
+# no-pending-write and minimum-stall assertions therefore have no input that
+# reaches them with the committed table.
+[[coverage.exclude]]
+module = "layer_seq"
+text   = ["if (pipe_q[stage].valid && pipe_q[stage].scatter &&",
+          "end else if (stall && (state_q == RUN)) begin",
+          "if (stall_count_q < 3'd4) stall_count_q <= stall_count_q + 3'd1;",
+          "if (pipe_q[0].valid && pipe_q[stage].valid && pipe_q[stage].scatter &&",
+          "end else if (!issue && next_q.valid) begin",
+          "if (gap_q != 3'd7) gap_q <= gap_q + 3'd1;"]
+reason = "the committed column order never leaves a sum word pending at a layer start, so the stall paths are unreachable"

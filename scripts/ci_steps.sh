@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci_steps.sh : landing checks, one verdict line each
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+        grep -E '^(SIGNOFF|PASS|FAIL|EQUIV|figures)' "$log" | tail -n 12
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 40 "$log"
+    fi
+}
+
+# reference model and vectors
+step model python3 -m pytest -q -p no:cacheprovider tests
+
+# sign-off groups that need only the sources
+step signoff_bench signoff run signoff/kakapo.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
+
+# synthesis through scan stitching, with the flow's own stops
+step flow make place-ci
+
+# the stitched netlist against the RTL
+step equivalence make equivalence
+
+# constraints and taps on the stitched placement
+step signoff_early signoff run signoff/kakapo.toml --early build/kakapo/3_scan_chains.def --out build/ci/signoff_early
+
+# floorplan and scan targets
+step floorplan make check-floorplan
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
