@@ -139,7 +139,17 @@ def diversity_words():
         find(source, rounds, SEVERE, failed, "fails every round, snapshot returned"),
         find(source, rounds, MEDIUM, converged_at(0, 4), "codeword first in the last iteration of round 0"),
         find(source, rounds, HEAVY, converged_at(1, 6), "codeword first in the last iteration of round 1"),
+        noise_word(505, rounds, "channel noise, fails every round with a large weight"),
     ]
+
+
+def noise_word(seed, rounds, note):
+    # Channel values with no codeword behind them leave about half of the
+    # checks unsatisfied, which exercises the full range of the weight count.
+    rng = np.random.default_rng(seed)
+    channel = rng.integers(0, 4, qc.COLUMNS * qc.Z, dtype=np.uint8)
+    result = decoder().decode(channel, rounds)
+    return Word(note, channel, result.decisions, result.status)
 
 
 def limits_words():

@@ -32,7 +32,7 @@ module clock_reset (
     clk_core = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     high_ns       = $floor(period_ns * 500.0) / 1000.0;
-    core_reset_ns = 4.0 * RING_PERIOD_NS + 3.0 * period_ns;
+    core_reset_ns = 5.0 * RING_PERIOD_NS;
     ring_reset_ns = 4.0 * RING_PERIOD_NS;
     timing_known  = 1'b1;
     forever begin
