@@ -50,12 +50,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # ---------------------------------------------------------------- design
+# The reset bypass is instantiated from kit cells, which must stay as they
+# are so that case analysis on test_mode cuts the raw reset pin.
+set_keep_hierarchy -ports reset_sync
+
 read_rtl -top kakapo {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The reset forces every clock gate open, so the RTL gates must stay even
 # where synthesis could prove one always enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical u_bypass_*]
 
 synthesize -stages $out_dir/synth_stages
 
