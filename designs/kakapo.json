@@ -59,6 +59,8 @@
       "sim/fakeram7_64x256.sv",
       "sim/ICGx1_ASAP7_75t_SL.sv",
       "sim/DLLx1_ASAP7_75t_SL.sv",
+      "sim/AO22x1_ASAP7_75t_L.sv",
+      "sim/INVx1_ASAP7_75t_L.sv",
       "tb/clock_reset.sv",
       "tb/ring_host.sv",
       "tb/chan_source.sv",

@@ -29,27 +29,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kakapo_stack_tb",
-    "files": ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-              "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
-              "tb/kakapo_stack_tb.sv"],
+    "files": [
+      "sim/fakeram_256x128.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeram7_64x256.sv",
+      "sim/ICGx1_ASAP7_75t_SL.sv",
+      "sim/DLLx1_ASAP7_75t_SL.sv",
+      "sim/AO22x1_ASAP7_75t_L.sv",
+      "sim/INVx1_ASAP7_75t_L.sv",
+      "tb/kakapo_stack_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/decoder.py",
-  "macros": ["kakapo", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "kakapo",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/kakapo_stack_func.sdc"]},
-  "goal": {"figure": "bench_word5_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["\"Turbo\" Decoding with Unequal Error Protection applied to GSM speech coding"]}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/kakapo_stack_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_word5_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "\"Turbo\" Decoding with Unequal Error Protection applied to GSM speech coding"
+    ]
+  }
 }

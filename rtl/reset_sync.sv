@@ -19,6 +19,24 @@ module reset_sync (
         stage2 <= stage1;
     end
 
-    assign rst_n = test_mode ? rst_n_pin : stage2;
+    // Bypass multiplexer
+    // The bypass is built from kit cells so that test_mode at 0 blocks the
+    // pin inside one AND term. A multiplexer that synthesis writes in its
+    // consensus form keeps the pin on an input in functional mode, and the
+    // raw reset then appears to reach the domain's flops.
+    logic test_mode_n;
+
+    INVx1_ASAP7_75t_L u_bypass_inv (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass_mux (
+        .A1 (test_mode),
+        .A2 (rst_n_pin),
+        .B1 (test_mode_n),
+        .B2 (stage2),
+        .Y  (rst_n)
+    );
 
 endmodule

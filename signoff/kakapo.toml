@@ -71,6 +71,7 @@ output_ns = [0.0, 0.250]
 top      = "kakapo_chain_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
             "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_chain_tb.sv"]
 plusargs = ["+test=chain"]
@@ -90,3 +91,46 @@ text   = ["if (pipe_q[stage].valid && pipe_q[stage].scatter &&",
           "end else if (!issue && next_q.valid) begin",
           "if (gap_q != 3'd7) gap_q <= gap_q + 3'd1;"]
 reason = "the committed column order never leaves a sum word pending at a layer start, so the stall paths are unreachable"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*", "u_ring.g_data_latch*", "u_ring.u_valid_latch"]
+reason = "negative-level lockup latches: one after the last flop of each scan chain and one on each ring output, so both leave the block on the falling edge"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "each reset pin enters only the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both reset pins static while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_reg_hs.req", "u_ring.u_map_hs.req", "u_ring.reset_status",
+          "u_cfg.u_reg_hs.ack", "u_cfg.u_map_hs.ack", "u_cfg.core_reset_status"]
+reason = "toggle request and acknowledge of the register and map handshakes, and each domain's reset status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.map_data", "u_ring.map_row"]
+to     = ["u_cfg.map_wr_data", "u_cfg.map_wr_row"]
+reason = "the map word and its row are held by the ring node until acknowledged, and captured only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.reg_write", "u_ring.reg_addr", "u_ring.reg_wdata"]
+to     = ["u_cfg.request_write", "u_cfg.request_address", "u_cfg.request_enable"]
+reason = "the register request is held by the ring node until acknowledged, and captured only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.reg_rdata"]
+to     = ["u_ring.reply_shift"]
+reason = "the read data is held by the core until the next read, and loaded into the reply only after the synchronized acknowledge toggles"

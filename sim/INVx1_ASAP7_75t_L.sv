@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx1_ASAP7_75t_L.sv   Simulation model of the inverter cell
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+    input  logic A,
+    output logic Y
+);
+
+    assign Y = ~A;
+
+endmodule
