@@ -3,6 +3,8 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/reports.tcl
 set_thread_count $env(FLOW_THREADS)
 load_stage 4_place
 set_routing_layers -signal $signal_layers
@@ -14,20 +16,19 @@ source flow/$block/clock.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+define_slow_fast_scenes
 estimate_parasitics -placement
 
-repair_timing -setup
-repair_timing -hold
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold  -hold_margin  $tree_hold_margin
 detailed_placement
 check_placement -verbose
 
+# ---------------------------------------------------------------- reports
 estimate_parasitics -placement
-set timing_report [stage_path clock_tree_timing rpt]
-report_clock_skew                                                   > $timing_report
-report_checks -path_delay max -group_path_count 20 -format end      >> $timing_report
-report_checks -path_delay min -group_path_count 20 -format end      >> $timing_report
-report_wns                                                          >> $timing_report
-report_tns                                                          >> $timing_report
-report_worst_slack -min                                             >> $timing_report
+report_cts -out_file [stage_path clock_tree_cts rpt]
+write_stage_report clock_tree_timing
 
 save_stage 5_clock_tree
