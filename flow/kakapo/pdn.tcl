@@ -11,14 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps make the block mesh,
-# and M7 straps carry it to the chip's horizontal M8 straps.
+# and M7 straps carry it to the chip's horizontal M8 straps. The M7 straps
+# stand at the M6 pitch because the block is fed only where they cross the
+# M8 straps, 40 um apart, and at half that density the SRAM column on the
+# west edge dropped 1.02% (run R03).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
