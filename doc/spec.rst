@@ -202,6 +202,12 @@ snapshot is the earliest decision vector with the lowest weight in the word.
 Clearing the visited flags keeps a round from reading check-node state or edge
 signs of an earlier round.
 
+A few consequences follow from this order. A failed word reports the round's
+limit after a limit of 0 has been taken as 1, so such a round reports one
+iteration. A converged iteration returns before the snapshot is compared, which
+changes no output. Map entries whose extrinsic nibble is 1000 (-8) can never be
+addressed, because extrinsics saturate at -7, and their contents are free.
+
 5. Schedule and pipeline
 ========================
 
@@ -692,8 +698,10 @@ limit                                                                 960
 ===================================================================== ======
 
 The margin is 6 cycles. With the committed order no layer boundary inside an
-iteration stalls, so an iteration is expected to take about 8 x 108 + 14 = 878
-cycles. This figure is an estimate until the testbench measures it.
+iteration stalls, so an iteration takes 8 x 108 + 14 = 878 cycles. The
+testbench's ``test=workload`` run measures 878 cycles an iteration and 4,675
+cycles for the word that converges in five iterations (run R04 of the run
+table, commit 057225e).
 
 11.2 Word
 ---------
@@ -754,7 +762,13 @@ array and shifters.
 
 The planning estimate at 64 lanes is 50,000 cells: lanes 19,000, check-node
 units 13,000, shifters 6,000, syndrome 5,000 and the rest 7,000. The block's
-cell limit is 100,000. The estimate is replaced by the first synthesis.
+cell limit is 100,000. The first synthesis gave 63,416 cells (run R01), and
+the block with the later RTL fixes synthesizes to about 60,000 and places,
+with the clock tree and repair buffers, at about 73,000 (run R03). The check-
+node units (about 25,000 cells in a trial mapping) and the syndrome (13,000)
+came out larger than planned, because each unit keeps three banks of state
+for two slots and the syndrome keeps 1,024 parities with their correction
+logic. The count stays under the limit, so 64 lanes stand.
 
 12. Stack
 =========
@@ -779,9 +793,23 @@ abutment.
 
 The stack's port budgets are the block's, less 10 ps for the strip wiring on
 the channel and decoded ports, so 490 ps for ``chK_*`` and 545 ps for
-``decK_*``. The ring and scan ports keep 4.0 ns, because their pins lie on the
-copies' south and north edges. The stack is timed with the block's
-Liberty views, so its run is the timing check of eight stacked copies.
+``decK_*``. The ring and scan ports keep the block's budgets, because their
+pins lie on the copies' south and north edges. In ``shift`` every port keeps
+4.0 ns. The stack is timed with the block's Liberty views, so its run is the
+timing check of eight stacked copies.
+
+The stack's testbench reaches every copy by hop count and by broadcast. It
+reads each copy's ``ID`` and ``RING_STATUS``, loads the maps by a broadcast
+MAP_WRITE, and sets ``CTRL.ENABLE`` copy by copy and then in a pattern, which
+each copy's ``chK_ready`` and register reads must show. Its workload run
+(``test=workload``) decodes word *K* of the workload case on ``u_decK``, all
+eight at once, and then a second word on ``u_dec0`` and ``u_dec7``. Each copy
+pauses its channel and decoded ports in a pattern of its own, so a port joined
+to the wrong copy loses or repeats beats. Its ring run (``test=ring``) checks
+the latency and hop count of packets that pass the whole stack, and resets
+each clock domain alone. The scan path through the copies is not simulated,
+because the block's RTL drives ``scan_out`` to 0 until the chains are
+stitched in layout.
 
 13. Verification
 ================
