@@ -1,0 +1,21 @@
+.. ---------------------------------------------------------------------------
+.. README.rst
+.. Run table of the kakapo block
+.. ---------------------------------------------------------------------------
+
+===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
+Run  Stage reached                Commit          WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
+R01  detailed placement           cb99233 (tree)  +164.7    0         n/a        n/a       n/a  8,960       ``r01_first_synthesis.rst``
+R02  routed, sign-off timing      87fcfb2 (tree)  +162.2    0         +11.3      0         0    10,919      ``r02_first_route.rst``
+R03  full sign-off                7809d07 (tree)  +140.1    0         +13.0      34        0    11,085      ``r03_first_signoff.rst``
+R04  mutants                      057225e         n/a       n/a       n/a        n/a       n/a  n/a         ``r04_mutants.rst``
+R05  landing checks, clean clone  c57e932         n/a       n/a       n/a        n/a       n/a  n/a         ``r05_landing_checks.rst``
+R06  full sign-off, SIGNOFF PASS  efd2d41         +176.4    0         +13.1      21        0    11,141      ``r06_signoff_pass.rst``
+R07  own checks                   efd2d41         n/a       n/a       n/a        n/a       n/a  n/a         ``r07_own_checks.rst``
+===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
+
+Overflow counts tracks over the derated global-route capacity at the end of
+global routing; in these runs no gcell edge was short of real tracks, and
+detailed routing ended clean. "(tree)" marks a run made on the working tree while that commit was the
+newest, before later edits of the same files were committed.

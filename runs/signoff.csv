@@ -1,0 +1,18 @@
+name,figure,value
+kakapo,bench_idle_end_ns,10289
+kakapo,bench_idle_start_ns,8289
+kakapo,bench_iteration_cycles,878
+kakapo,bench_word5_cycles,4675
+kakapo,cell_area_um2,11140.8
+kakapo,core_area_um2,42200.4
+kakapo,die_area_um2,43147.5
+kakapo,excepted_endpoints,1248
+kakapo,exceptions,14
+kakapo,hold_slack_ns,0.013126
+kakapo,max_delays_ns,1
+kakapo,period_ns,1.111
+kakapo,power_mw,73.0672
+kakapo,setup_slack_ns,0.176365
+kakapo,synth_cells,63090
+kakapo,timed_endpoints,54252
+kakapo,wire_length_um,815059
