@@ -149,8 +149,10 @@ $(BUILD)/views/kakapo_tt.lib: $(BUILD)/views/kakapo_ss.lib
 power-sources: $(BUILD)/final.odb scripts/power_sources.py
 	@python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(BLOCK)_power.toml
 
-signoff: $(BUILD)/final.gds
+# The block's sign-off, then the project's own checks on the same layout.
+signoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK)
+	$(MAKE) checks
 
 # The drawn picture is reduced to a palette to keep the committed file small.
 doc/layout_placed.png: $(BUILD)/4_place.odb flow/lib/picture.tcl
@@ -341,3 +343,109 @@ check-clock-slew:
 	        || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Stack of eight copies
+# ============================================================================
+# The stack's stages run from STACK_BUILD and take the block's views from
+# build/kakapo/views. Each stage restarts from the database of the one
+# before it. The block's views and GDS are hashed into the stamps but are
+# no prerequisites, so that a stack target never starts the block's flow.
+
+.PHONY: stack-synth stack-floorplan stack-place stack-clock stack-route stack-finish stack-gds \
+        stack-power-sources stack-signoff
+
+STACK_STAMPS := $(STACK_BUILD)/stamps
+STACK_VIEWS  := build/kakapo/views
+STACK_COPY   := $(STACK_VIEWS)/kakapo.lef $(foreach corner,ss tt ff,$(STACK_VIEWS)/kakapo_$(corner).lib) \
+                build/kakapo/final.gds
+STACK_COMMON := flow/lib/common.tcl flow/lib/stack_common.tcl flow/kakapo_stack/setup.tcl \
+                constraints/kakapo_stack_func.sdc
+STACK_LATE   := $(STACK_COMMON) flow/kakapo_stack/route.tcl
+
+define stack_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(STACK_COPY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+stack-synth:     $(STACK_BUILD)/synth.v
+stack-floorplan: $(STACK_BUILD)/1_floorplan.odb
+stack-place:     $(STACK_BUILD)/2_place.odb
+stack-clock:     $(STACK_BUILD)/3_clock.odb
+stack-route:     $(STACK_BUILD)/4_route.odb
+stack-finish:    $(STACK_BUILD)/final.odb
+stack-gds:       $(STACK_BUILD)/final.gds
+
+$(STACK_STAMPS)/synth.sha: rtl/kakapo_stack.sv constraints/kakapo_stack_func.sdc tools/stack.mk FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/synth.v: $(STACK_STAMPS)/synth.sha
+	@echo "synthesis: kakapo_stack"
+	@$(call synthesize_stack,$(STACK_BUILD),constraints/kakapo_stack_func.sdc,$(STACK_VIEWS)/kakapo_ss.lib,rtl/kakapo_stack.sv)
+	@grep -c '^ *kakapo u_dec' $@ | sed 's/^/copies in the netlist: /'
+
+$(STACK_STAMPS)/floorplan.sha: $(STACK_BUILD)/synth.v $(STACK_COMMON) flow/lib/stack_floorplan.tcl \
+                               flow/kakapo_stack/floorplan.tcl flow/kakapo_stack/pdn.tcl flow/kakapo_stack/pins.csv FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/1_floorplan.odb: $(STACK_STAMPS)/floorplan.sha
+	@echo "floorplan: kakapo_stack"
+	@$(call stack_lay_out,flow/lib/stack_floorplan.tcl,$(STACK_BUILD)/1_floorplan.log)
+	@cat $(STACK_BUILD)/floorplan.txt
+
+$(STACK_STAMPS)/place.sha: $(STACK_BUILD)/1_floorplan.odb $(STACK_LATE) flow/lib/stack_place.tcl \
+                           flow/lib/stack_spine.tcl flow/kakapo_stack/buffers.tcl FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/2_place.odb: $(STACK_STAMPS)/place.sha
+	@echo "port buffers: kakapo_stack"
+	@$(call stack_lay_out,flow/lib/stack_place.tcl,$(STACK_BUILD)/2_place.log)
+	@$(STAGE_FIGURES) $(STACK_BUILD)/place_timing.rpt
+
+$(STACK_STAMPS)/clock.sha: $(STACK_BUILD)/2_place.odb $(STACK_LATE) flow/lib/stack_clock.tcl \
+                           flow/lib/stack_spine.tcl flow/kakapo_stack/clock.tcl FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/3_clock.odb: $(STACK_STAMPS)/clock.sha
+	@echo "clock spine: kakapo_stack"
+	@$(call stack_lay_out,flow/lib/stack_clock.tcl,$(STACK_BUILD)/3_clock.log)
+	@$(STAGE_FIGURES) $(STACK_BUILD)/clock_timing.rpt
+
+$(STACK_STAMPS)/route.sha: $(STACK_BUILD)/3_clock.odb $(STACK_LATE) flow/lib/stack_route.tcl FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/4_route.odb: $(STACK_STAMPS)/route.sha
+	@echo "route: kakapo_stack"
+	@$(call stack_lay_out,flow/lib/stack_route.tcl,$(STACK_BUILD)/4_route.log)
+	@$(STAGE_FIGURES) $(STACK_BUILD)/global_route_timing.rpt
+
+$(STACK_STAMPS)/finish.sha: $(STACK_BUILD)/4_route.odb $(STACK_LATE) flow/lib/stack_finish.tcl FORCE
+	$(stack_stamp)
+
+$(STACK_BUILD)/final.odb: $(STACK_STAMPS)/finish.sha
+	@echo "fill and hand-off files: kakapo_stack"
+	@$(call stack_lay_out,flow/lib/stack_finish.tcl,$(STACK_BUILD)/5_finish.log)
+	@$(STAGE_FIGURES) $(STACK_BUILD)/final_timing.rpt
+
+# The copies' GDS goes in with the kit's cell layouts, so each copy is drawn
+# in full.
+STACK_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(STACK_VIEWS)/kakapo.lef
+STACK_GDS_CELLS = $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+                  build/kakapo/final.gds
+
+$(STACK_BUILD)/final.gds: $(STACK_BUILD)/final.odb flow/lib/gds.py
+	@echo "GDS: kakapo_stack"
+	@klayout -zz -r flow/lib/gds.py -rd def=$(STACK_BUILD)/final.def -rd out=$@ -rd top=kakapo_stack \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STACK_GDS_LEFS)" -rd cells="$(STACK_GDS_CELLS)" \
+	    > $(STACK_BUILD)/gds.log 2>&1 || { tail -20 $(STACK_BUILD)/gds.log; exit 1; }
+	@grep '^gds:' $(STACK_BUILD)/gds.log
+
+# The assumed bumps stand on the M9 straps of the final DEF.
+stack-power-sources: $(STACK_BUILD)/final.odb flow/kakapo_stack/bumps.py
+	@python3 flow/kakapo_stack/bumps.py $(STACK_BUILD)/final.def signoff/kakapo_stack_power.toml
+
+stack-signoff: $(STACK_BUILD)/final.gds
+	signoff run signoff/kakapo_stack.toml -j $(THREADS) --out build/signoff_stack
