@@ -19,11 +19,12 @@ rm -rf "$work_dir"
 mkdir -p "$work_dir/inputs"
 
 # ---------------------------------------------------------------- reference
-# The RTL instantiates clock gates, latches and SRAMs, which the reference
-# takes from these views.
+# The RTL instantiates clock gates, latches, the reset bypass cells and
+# SRAMs, which the reference takes from these views.
 lib_dir=$PLATFORM_DIR/lib/NLDM
 reference_libs=()
 for lib in asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+           asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
            fakeram_256x128.lib fakeram7_64x256.lib fakeram_256x64.lib; do
     reference_libs+=(--lib "$lib_dir/$lib")
 done
