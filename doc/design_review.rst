@@ -32,7 +32,7 @@ coverage only. Results are recorded with the runs.
    "DR-9", "medium", "Synchronous resets did not reach flops behind clock gates that were closed during reset, which stayed unknown.", "Each synchronized reset opens all clock gates of its domain.", "Four-state simulation after reset. Gate-level runs from random and all-ones start states."
    "DR-10", "medium", "Core clock insertion had no margin against 350 ps with an LVT tree and root gates (345 to 370 ps to sinks 275 um away).", "SLVT clock buffers and root gates, clock nets on M5 and M6, estimated at 280 ps.", "Sign-off timing of the routed block, and the insertion and skew script at each corner for both clocks."
    "DR-11", "medium", "The 1% and 2% IR split counted the lateral drop of the block's M7 in neither run, because the block run fed its M7 along its whole length.", "The chip's M8 straps are assumed every 40 um, and the block run is fed only at the M7 points under them.", "Block sign-off IR run with those sources. Stack IR run with its bump points."
-   "DR-12", "medium", "A stall of 1, 2 or 3 cycles put a read and a pending write in one sum bank, and a stall of 1 also in one edge-sign bank.", "A stall lasts 0 or at least 4 cycles.", "SRAM wrapper assertion in ``test=workload`` with stalls forced at layer boundaries."
+   "DR-12", "medium", "A stall of 1, 2 or 3 cycles put a read and a pending write in one sum bank, and a stall of 1 also in one edge-sign bank.", "A stall lasts 0 or at least 4 cycles.", "The SRAM wrapper assertion and the scoreboard's minimum-stall and pending-write assertions, on every bench run. The committed column order stalls only at the iteration boundary (14 cycles), so no bench run stalls at a layer boundary. Stalls there were forced once with altered code tables outside the bench; no committed test repeats that, which stays open."
    "SR-1", "high", "With both resets asserted at power-up, each handshake end copied the other's synchronized toggle, so the values circulated and did not settle. A release at a bad phase left request and acknowledge unequal and started a phantom map or register write.", "While either reset is seen, both ends clear their toggles to 0 and start nothing. Each domain raises its reset status one cycle before clearing. Transfers resume once both statuses are clear.", "``test=reset_both`` at the minimum lengths with releases at each phase, from a random start. ``test=reset_core``, ``test=reset_ring``."
    "SR-2", "high", "After a ring reset in mid-packet, copy 0 waited for an idle cycle, but its cleared ``ring_out_valid`` gave copy 1 an idle cycle, and copy 1 took the next forwarded payload byte as a header.", "Until its parser has seen an idle input cycle, each node discards incoming bytes and holds ``ring_out_valid`` low.", "``test=chain`` (two chained copies, ring reset in mid-packet). ``test=reset_ring``."
    "SR-3", "medium", "The largest round count was stated as 16 and as 64 map words, and a table without a last-round flag could wrap or read unwritten rows.", "At most 16 rounds. Round 15 is last whatever its flag. Rows up to the first flagged one (or row 15) are loaded before enabling.", "``test=diversity`` with a 16-round table that has no last flag."
