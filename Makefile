@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/stack.mk
 
 .PHONY: FORCE
 

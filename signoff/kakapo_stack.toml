@@ -2,7 +2,10 @@
 # kakapo_stack.toml : sign-off configuration of the eight-copy stack
 # ----------------------------------------------------------------------------
 
-include = "signoff/kakapo_stack.limits.toml"
+# The feed points of the IR run are the assumed bumps on the stack's M9
+# straps, written by flow/kakapo_stack/bumps.py from the final DEF
+# (make stack-power-sources).
+include = ["signoff/kakapo_stack.limits.toml", "signoff/kakapo_stack_power.toml"]
 design  = "designs/kakapo_stack.json"
 
 [files]
@@ -20,12 +23,14 @@ name = "shift"
 sdc  = ["constraints/kakapo_stack_shift.sdc"]
 
 # ---------------------------------------------------------------- macros
-# The hardened block. Its views are written by the block's layout run.
+# The hardened block. Its views are written by the block's layout run, and
+# its own sign-off report gives each copy's power.
 [[macro]]
-name = "kakapo"
-lef  = "build/kakapo/views/kakapo.lef"
-gds  = "build/kakapo/final.gds"
-lib  = { slow = "build/kakapo/views/kakapo_ss.lib", typical = "build/kakapo/views/kakapo_tt.lib", fast = "build/kakapo/views/kakapo_ff.lib" }
+name   = "kakapo"
+lef    = "build/kakapo/views/kakapo.lef"
+gds    = "build/kakapo/final.gds"
+lib    = { slow = "build/kakapo/views/kakapo_ss.lib", typical = "build/kakapo/views/kakapo_tt.lib", fast = "build/kakapo/views/kakapo_ff.lib" }
+report = "build/signoff_kakapo/report.json"
 
 # The SRAMs inside each copy
 [[macro]]
@@ -39,3 +44,9 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- power
+# The copies' timing views carry no power, so each copy is taken at the
+# block's own sign-off figure (power_mw, 73.2 mW).
+[power]
+macro_mw.kakapo = 73.2
