@@ -13,6 +13,7 @@ R04  mutants                      057225e         n/a       n/a       n/a       
 R05  landing checks, clean clone  c57e932         n/a       n/a       n/a        n/a       n/a  n/a         ``r05_landing_checks.rst``
 R06  full sign-off, SIGNOFF PASS  efd2d41         +176.4    0         +13.1      21        0    11,141      ``r06_signoff_pass.rst``
 R07  own checks                   efd2d41         n/a       n/a       n/a        n/a       n/a  n/a         ``r07_own_checks.rst``
+R08  stack route, sign-off part   83aae72         n/a       n/a       n/a        n/a       n/a  n/a         ``r08_stack_first_layout.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
