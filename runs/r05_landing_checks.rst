@@ -22,3 +22,12 @@ floorplan       pass    2 s    all floorplan and scan items
 =============== ======= ====== ==================================================================
 
 Both failures of the sign-off step were mended in commit 057225e.
+
+A second clean clone, of commit 83aae72, ran the same steps after the
+equivalence reference was given the views of the reset bypass cells. Model
+(24 s), sign-off lock, design, bench and mutants (342 s), the flow (36 s),
+equivalence (22 s) and the floorplan check (2 s) passed. The early sign-off
+step stopped at once, because an earlier landing run in the same folder,
+still running when the clone was remade, had left files in its output
+folder. Run again alone it passed (SIGNOFF PARTIAL, no failing item, 229 s).
+The landing script now empties its output folder before the first step.
