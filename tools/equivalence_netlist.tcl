@@ -14,10 +14,11 @@ foreach bterm [$db_block getBTerms] {
     }
 }
 
-# The lockup latches serve only the scan outputs, and taps have no
-# function, so both leave this copy too.
+# The lockup latches and the scan_out gates serve only the scan outputs,
+# and taps have no function, so all leave this copy too.
 foreach inst [$db_block getInsts] {
-    if {[string match scan_lockup_* [$inst getName]] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_gate_* [$inst getName]] ||
+        [string match TAPCELL* [[$inst getMaster] getName]]} {
         odb::dbInst_destroy $inst
     }
 }

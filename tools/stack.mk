@@ -12,7 +12,7 @@ STACK_SYNTH_LIBS = $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_S
 # $(call synthesize_stack,OUT_DIR,SDC,COPY_LIB,RTL_FILES)
 synthesize_stack = gatesyn --top kakapo_stack --threads $(THREADS) \
                    $(foreach lib,$(STACK_SYNTH_LIBS) $(3),--lib $(lib)) \
-                   --dont-use '*_ASAP7_75t_R' --same-polarity --sdc $(2) --sdc-dir /opt/signoff \
+                   --dont-use '*_ASAP7_75t_R' --same-polarity --sdc $(2) --sdc-dir /opt/signoff --sdc-dir $(3:%/kakapo_ss.lib=%) \
                    -o $(1)/synth.v $(4) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # ---------------------------------------------------------------- layout
