@@ -198,7 +198,8 @@ verdict signal_top_layer [expr {$high_pins == 0 && $high_wires == 0}] "$high_pin
 
 # ---------------------------------------------------------------- scan chains
 # Chains are followed in the database from each scan_in port through SI and
-# QN to the lockup latch before scan_out.
+# QN to the lockup latch, and through the AND gate with scan_en, to
+# scan_out.
 proc clock_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -230,6 +231,25 @@ proc through_buffers {net} {
         }
     }
     return $loads
+}
+
+# Whether a net reaches the named port, through buffers and the A input of
+# an AND gate whose B input is scan_en.
+proc reaches_port {net name depth} {
+    if {$net eq "NULL"} { return 0 }
+    if {$name in [lmap bterm [$net getBTerms] { $bterm getName }]} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$load getMTerm] getName]
+        set through [expr {[regexp {^BUF} $master] ||
+                           ([regexp {^AND2x} $master] && $pin eq "A" &&
+                            "scan_en" in [lmap bterm [[[$inst findITerm B] getNet] getBTerms] { $bterm getName }])}]
+        if {$through && [reaches_port [[$inst findITerm Y] getNet] $name [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
 }
 
 proc driven_flop {net} {
@@ -267,18 +287,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         if {$next eq ""} break
         set master [[$next getMaster] getName]
         if {[string match DLL* $master]} {
-            set out [[$next findITerm Q] getNet]
-            set port_names [lmap bterm [$out getBTerms] { $bterm getName }]
-            set ended [expr {"scan_out\[$chain\]" in $port_names}]
-            if {!$ended} {
-                foreach load [$out getITerms] {
-                    set inst [$load getInst]
-                    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                        set port_names [lmap bterm [[[$inst findITerm Y] getNet] getBTerms] { $bterm getName }]
-                        set ended [expr {"scan_out\[$chain\]" in $port_names}]
-                    }
-                }
-            }
+            set ended [reaches_port [[$next findITerm Q] getNet] "scan_out\[$chain\]" 4]
             dict set clocks [clock_source [[$next findITerm CLK] getNet]] 1
             break
         }

@@ -14,6 +14,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)x")
 INVERTER = re.compile(r"^(INV|CKINVDC)x")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^DLLx")
+GATE = re.compile(r"^AND2x")
 CHAINS = 16
 
 parser = argparse.ArgumentParser()
@@ -50,8 +51,21 @@ for left, right in netlist.assigns:
     loads.setdefault(right, []).append(("assign " + left, "assign", left))
 
 
-# Follow one net through buffers and inverters to the scan element that
-# takes it. Functional loads of a flop output are skipped, so exactly one
+# The enable of the scan_out gate must come from the scan_en port, through
+# buffers only.
+def from_scan_en(net):
+    for _ in range(64):
+        if net == "scan_en":
+            return True
+        driven = drivers.get(net, [])
+        if len(driven) != 1 or not BUFFER.match(driven[0][1]):
+            return False
+        net = netlist.instances[driven[0][0]][1].get("A", "")
+    return False
+
+
+# Follow one net through buffers and inverters, and the AND gate that holds
+# scan_out at 0 outside shift, to the scan element that takes it. Functional loads of a flop output are skipped, so exactly one
 # SI pin, lockup latch or scan_out port must be found.
 def next_element(net):
     found = []
@@ -71,6 +85,8 @@ def next_element(net):
                 stack.append((netlist.instances[name][1]["Y"], inversions, path + [name]))
             elif INVERTER.match(cell) and pin == "A":
                 stack.append((netlist.instances[name][1]["Y"], inversions + 1, path + [name]))
+            elif GATE.match(cell) and pin == "A" and from_scan_en(netlist.instances[name][1].get("B", "")):
+                stack.append((netlist.instances[name][1]["Y"], inversions, path + [name]))
             elif SCAN_FLOP.match(cell) and pin == "SI":
                 found.append(("flop", name, inversions, path))
             elif LATCH.match(cell) and pin == "D":
@@ -138,7 +154,7 @@ for index in range(CHAINS):
         continue
     ok = end == "scan_out[%d]" % index and len(latches) == 1 and last_kind == "latch"
     verdict("chain %d structure" % index, ok,
-            "%d flops, %d lockup latch, %d buffers and inverters, %s to %s, %s" %
+            "%d flops, %d lockup latch, %d buffers, inverters and gates, %s to %s, %s" %
             (len(flops), len(latches), buffers, port, end,
              "inverting" if inversions % 2 else "non-inverting"))
     chains.append({"chain": index, "length": len(flops), "inverted": inversions % 2,

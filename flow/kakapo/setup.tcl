@@ -41,3 +41,4 @@ set place_density      0.42
 # ---------------------------------------------------------------- scan
 set scan_core_chains   15
 set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_gate_cell     AND2x2_ASAP7_75t_L

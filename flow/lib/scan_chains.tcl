@@ -3,8 +3,10 @@
 # ============================================================================
 # Chains never mix clocks: clk_core flops form the balanced core chains and
 # clk_ring flops one chain of their own. Each chain runs from its scan_in pin
-# on the south edge to a negative-level lockup latch before its scan_out pin
-# on the north edge.
+# on the south edge to a negative-level lockup latch and an AND gate with
+# scan_en before its scan_out pin on the north edge. The gate holds scan_out
+# at 0 outside shift, so that no output of the block is unknown after reset
+# while the last flop of a chain holds data that no reset clears.
 
 source flow/lib/common.tcl
 set_thread_count $env(FLOW_THREADS)
@@ -135,6 +137,8 @@ proc output_net {inst pin} {
 }
 
 set lockup_master [$db findMaster $scan_lockup_master]
+set scan_gate_master [$db findMaster $scan_gate_cell]
+set scan_en_net [port_net scan_en]
 set report [open $build_dir/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %-40s %s" chain clock length first last]
 
@@ -166,16 +170,23 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set latch [odb::dbInst_create $db_block $lockup_master "scan_lockup_$chain"]
     [$latch findITerm D]   connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    [$latch findITerm Q]   connect $out_net
+    [$latch findITerm Q]   connect [odb::dbNet_create $db_block "scan_lockup_${chain}_Q"]
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
+
+    set gate [odb::dbInst_create $db_block $scan_gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect [[$latch findITerm Q] getNet]
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
 
     puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $members] \
                       [[lindex $members 0] getName] [$last getName]]
 }
 close $report
 
-# The lockup latches join the supply rules of the grid.
+# The lockup latches and gates join the supply rules of the grid.
 global_connect
 
 detailed_placement
