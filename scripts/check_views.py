@@ -19,6 +19,8 @@ parser.add_argument("--plan", help="write the arcs for the timing session to thi
 parser.add_argument("--figures", help="compare with the figures of the timing session")
 parser.add_argument("--slew", type=float, default=10.0, help="port and clock transition, ps")
 parser.add_argument("--load", type=float, default=23.04, help="output load, fF")
+parser.add_argument("--delay-derate", type=float, default=1.0,
+                    help="late cell-delay derate that the level above applies to the view's delay arcs")
 args = parser.parse_args()
 
 
@@ -40,7 +42,7 @@ for bus in cell.find("bus"):
     pins.extend(bus.find("pin"))
 
 # ---------------------------------------------------------------- view arcs
-# arcs[(port, kind)] = (clock, {transition: [values]})
+# arcs[(port, kind, clock)] = {transition: [values]}
 point = {"related_pin_transition": args.slew, "constrained_pin_transition": args.slew,
          "input_net_transition": args.slew, "total_output_net_capacitance": args.load}
 arcs = {}
@@ -57,7 +59,7 @@ for pin in pins:
             names = {"rise": "cell_rise", "fall": "cell_fall"}
         else:
             continue
-        entry = arcs.setdefault((port, kind), (clock, {}))
+        entry = arcs.setdefault((port, kind, clock), {})
 
         # An output's tables count its own pin capacitance (the port wire
         # inside the block) into the total net load, so the external load of
@@ -68,7 +70,7 @@ for pin in pins:
         for transition, name in names.items():
             for group in timing.find(name):
                 try:
-                    entry[1].setdefault(transition, []).append(liberty.Table(group, tables).lookup(here))
+                    entry.setdefault(transition, []).append(liberty.Table(group, tables).lookup(here))
                 except (KeyError, liberty.LibertyError) as error:
                     stop("table %s of %s unreadable: %s" % (name, port, error))
 
@@ -77,7 +79,7 @@ if not arcs:
 
 if args.plan:
     with open(args.plan, "w") as handle:
-        for (port, kind), (clock, _) in sorted(arcs.items()):
+        for port, kind, clock in sorted(arcs):
             handle.write("%s %s %s\n" % (port, kind, clock))
     print("view arcs: %d written to %s" % (len(arcs), args.plan))
     sys.exit(0)
@@ -95,17 +97,17 @@ for row in rows:
         if abs(float(row[1]) - getattr(args, row[0])) > 1e-6:
             stop("timing session used %s %s, the comparison %s" % (row[0], row[1], getattr(args, row[0])))
         continue
-    if len(row) != 4:
+    if len(row) != 5:
         stop("unparsed line '%s'" % " ".join(row))
-    port, kind, transition, value = row
-    measured[(port, kind, transition)] = None if value == "none" else float(value)
+    port, kind, clock, transition, value = row
+    measured[(port, kind, clock, transition)] = None if value == "none" else float(value)
 
 failures = 0
 worst = {}
-for (port, kind), (clock, by_transition) in sorted(arcs.items()):
+for (port, kind, clock), by_transition in sorted(arcs.items()):
     for transition, values in sorted(by_transition.items()):
-        name = "%s %s %s" % (port, kind, transition)
-        key = (port, kind, transition)
+        name = "%s %s %s %s" % (port, kind, clock, transition)
+        key = (port, kind, clock, transition)
         if key not in measured:
             print("FAIL %s %s: not timed in the block session" % (args.corner, name))
             failures += 1
@@ -118,6 +120,11 @@ for (port, kind), (clock, by_transition) in sorted(arcs.items()):
 
         # A view may hold more than one arc of a kind (early and late); the
         # nearest one is compared.
+        # The level above derates the view's clock-to-output arcs as cell
+        # delays; its setup and hold arcs are checks and carry the block's
+        # own derates already.
+        if kind.startswith("output_"):
+            values = [value * args.delay_derate for value in values]
         view = min(values, key=lambda value: abs(value - block))
         difference = view - block
         group = "%s %s" % (kind, port.split("[")[0])
@@ -133,6 +140,7 @@ for group, (difference, port, transition, view, block) in sorted(worst.items()):
     print("%s %s %s: worst %+.1f ps at %s %s (view %.1f, block %.1f ps), limit %.0f ps" % (
         "PASS" if ok else "FAIL", args.corner, group, difference, port, transition, view, block, TOLERANCE_PS))
 
-print("%s %s views: %d arcs compared at %.0f ps transition and %.2f fF load" % (
-    "PASS" if failures == 0 else "FAIL", args.corner, sum(len(v[1]) for v in arcs.values()), args.slew, args.load))
+print("%s %s views: %d arcs compared at %.0f ps transition and %.2f fF load, delay arcs derated by %.2f" % (
+    "PASS" if failures == 0 else "FAIL", args.corner, sum(len(v) for v in arcs.values()), args.slew, args.load,
+    args.delay_derate))
 sys.exit(1 if failures else 0)

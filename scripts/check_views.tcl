@@ -58,12 +58,14 @@ foreach line [split [read $handle] \n] {
     if {[llength $line] == 3} { lappend arcs $line }
 }
 close $handle
+# A port may have arcs to both clocks (scan_en reaches the flops of both),
+# so each clock adds its own delay.
 foreach arc $arcs {
     lassign $arc port kind clock
     if {[string match output_* $kind]} {
-        set_output_delay 0 -clock $clock [get_ports $port]
+        set_output_delay 0 -clock $clock -add_delay [get_ports $port]
     } else {
-        set_input_delay 0 -clock $clock [get_ports $port]
+        set_input_delay 0 -clock $clock -add_delay [get_ports $port]
     }
 }
 
@@ -71,7 +73,12 @@ foreach arc $arcs {
 # Setup is the data delay less the capture clock's latency and the flop's
 # setup, counted from the capture edge. Hold is the same on the launching
 # edge. A clock-to-output delay counts from its launching edge, the falling
-# one for the outputs behind the lockup and ring latches.
+# one for the outputs behind the lockup and ring latches. Each kind is taken
+# on the paths that its arc stands for: setup and hold on paths launched
+# by the arc's clock at the port that end at a register of that clock,
+# clock-to-output on paths that start at a register of the arc's clock. The
+# path from scan_en through the gate to scan_out is a combinational arc of
+# the view, which is not compared here.
 proc worst_end {options} {
     set ends [find_timing_paths {*}$options -group_path_count 1 -endpoint_path_count 1]
     set worst ""
@@ -91,26 +98,29 @@ foreach arc $arcs {
         set value none
         switch -glob -- $kind {
             setup {
-                set end [worst_end [list -${transition}_from [get_ports $port] -path_delay max]]
+                set end [worst_end [list -from [get_clocks $clock] -${transition}_through [get_ports $port] \
+                                         -to [all_registers -clock $clock -data_pins] -path_delay max]]
                 if {$end ne ""} {
                     set value [expr {[get_property $end arrival] - [get_property $end required] + $period}]
                 }
             }
             hold {
-                set end [worst_end [list -${transition}_from [get_ports $port] -path_delay min]]
+                set end [worst_end [list -from [get_clocks $clock] -${transition}_through [get_ports $port] \
+                                         -to [all_registers -clock $clock -data_pins] -path_delay min]]
                 if {$end ne ""} {
                     set value [expr {[get_property $end required] - [get_property $end arrival]}]
                 }
             }
             output_* {
-                set end [worst_end [list -${transition}_to [get_ports $port] -path_delay max]]
+                set end [worst_end [list -from [all_registers -clock $clock -clock_pins] \
+                                         -${transition}_to [get_ports $port] -path_delay max]]
                 if {$end ne ""} {
                     set launch [expr {$kind eq "output_falling" ? $period / 2.0 : 0.0}]
                     set value [expr {[get_property $end arrival] - $launch}]
                 }
             }
         }
-        puts $out "$port $kind $transition $value"
+        puts $out "$port $kind $clock $transition $value"
     }
 }
 close $out

@@ -134,3 +134,26 @@ scheme = "qualified"
 from   = ["u_cfg.reg_rdata"]
 to     = ["u_ring.reply_shift"]
 reason = "the read data is held by the core until the next read, and loaded into the reply only after the synchronized acknowledge toggles"
+
+# ---------------------------------------------------------------- hand-off views
+# The committed views (make commit-views) are held to the ones that the
+# layout run builds.
+[[rebuilt]]
+committed = "views/kakapo*.lib"
+built     = "build/kakapo/views/kakapo*.lib"
+
+[[rebuilt]]
+committed = "views/kakapo.lef"
+built     = "build/kakapo/views/kakapo.lef"
+
+[[rebuilt]]
+committed = "views/kakapo.sdc"
+built     = "build/kakapo/views/kakapo.sdc"
+
+[[rebuilt]]
+committed = "views/kakapo_pins.csv"
+built     = "build/kakapo/views/kakapo_pins.csv"
+
+[[rebuilt]]
+committed = "views/kakapo_*_arrival.tcl"
+built     = "build/kakapo/views/kakapo_*_arrival.tcl"
