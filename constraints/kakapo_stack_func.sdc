@@ -34,75 +34,55 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
-# ---------------------------------------------------------------- clk_core ports
-source /opt/signoff/sdc.tcl
+# ---------------------------------------------------------------- port budgets
+# Each budget counts from the mean clock arrival at the registers of the copy
+# that the port serves (kakapo_stack_copies.tcl). The channel and decoded
+# budgets are the copy's own less 10 ps for the wire across the strip.
+source constraints/kakapo_stack_copies.tcl
 
-set core_outside [at_mean_arrival clk_core]
+for {set copy 0} {$copy < 8} {incr copy} {
+    set_copy_budget input  [get_ports "ch${copy}_data\[*\] ch${copy}_valid"] u_dec$copy clk_core 490 0
+    set_copy_budget output [get_ports "ch${copy}_ready"]                     u_dec$copy clk_core 490 0
+    set_copy_budget input  [get_ports "dec${copy}_ready"]                    u_dec$copy clk_core 545 0
+    set_copy_budget output [get_ports "dec${copy}_data\[*\] dec${copy}_last dec${copy}_valid"] \
+                           u_dec$copy clk_core 545 0
+}
 
-# Each budget is the copy's own less 10 ps for the wire across the strip.
-set channel_in  [get_ports {ch*_data[*] ch*_valid}]
-set channel_out [get_ports ch*_ready]
-set_input_delay  {*}$core_outside -max 490 $channel_in
-set_input_delay  {*}$core_outside -min 0   $channel_in
-set_output_delay {*}$core_outside -max 490 $channel_out
-set_output_delay {*}$core_outside -min 0   $channel_out
-
-set decoded_in  [get_ports dec*_ready]
-set decoded_out [get_ports {dec*_data[*] dec*_last dec*_valid}]
-set_input_delay  {*}$core_outside -max 545 $decoded_in
-set_input_delay  {*}$core_outside -min 0   $decoded_in
-set_output_delay {*}$core_outside -max 545 $decoded_out
-set_output_delay {*}$core_outside -min 0   $decoded_out
-
-# ---------------------------------------------------------------- clk_ring ports
-set ring_outside [at_mean_arrival clk_ring]
-
-set ring_in  [get_ports {ring_in_data[*] ring_in_valid}]
-set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
-set_input_delay  {*}$ring_outside -max 4000 $ring_in
-set_input_delay  {*}$ring_outside -min 0    $ring_in
-set_output_delay {*}$ring_outside -max 4000 $ring_out
-set_output_delay {*}$ring_outside -min 0    $ring_out
+# The ring enters u_dec0 and leaves u_dec7, whose pins are the stack's.
+set_copy_budget input  [get_ports {ring_in_data[*] ring_in_valid}]   u_dec0 clk_ring 4000 0
+set_copy_budget output [get_ports {ring_out_data[*] ring_out_valid}] u_dec7 clk_ring 4000 0
 
 # ---------------------------------------------------------------- scan ports
 # scan_in reaches only the SI pins of the first scan flops in u_dec0, which
-# load nothing while scan_en is held at 0, and nothing outside samples the
-# scan_out of u_dec7 unless scan_en is 1. Both ends still get the block's
-# port delays on the clock of their chain, so that every scan path is timed
-# in this mode too (chains 0 to 14 on clk_core, chain 15 on clk_ring).
+# load nothing while scan_en is held at 0, and scan_out of u_dec7 is held at
+# 0 by its gate while scan_en is 0. Both ends keep the block's port delays on
+# the clock of their chain (chains 0 to 14 on clk_core, chain 15 on
+# clk_ring).
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
+set_copy_budget input  $core_scan_in  u_dec0 clk_core 500 0
+set_copy_budget output $core_scan_out u_dec7 clk_core 250 0
+set_copy_budget input  [get_ports {scan_in[15]}]  u_dec0 clk_ring 4000 0
+set_copy_budget output [get_ports {scan_out[15]}] u_dec7 clk_ring 4000 0
 
-# Each scan_out follows a negative-level lockup latch, which opens half a
-# period after the launching edge, so its budget is under half the period.
-set_input_delay  {*}$core_outside -max 500 $core_scan_in
-set_input_delay  {*}$core_outside -min 0   $core_scan_in
-set_output_delay {*}$core_outside -max 250 $core_scan_out
-set_output_delay {*}$core_outside -min 0   $core_scan_out
-
-set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[15]}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[15]}]
-
-# ---------------------------------------------------------------- clock crossings
-# clk_core and clk_ring are asynchronous. Inside each copy every signal
-# between them passes a two-flop synchronizer or is held stable by a
-# request/acknowledge handshake until it is sampled, so only the wire and
-# cell delay is bounded (1 ns) and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# With scan_en at 0, the AND gate at the end of each chain in u_dec7 holds
+# scan_out at 0. The copy's view holds the arcs of both modes and cannot
+# show that, so the paths to the stack's scan_out ports are false in this
+# mode. The stack's testbench checks that every scan_out stays 0 while
+# scan_en is 0, on the RTL and on the netlists. The hops between copies
+# stay timed.
+set_false_path -to [get_ports scan_out*]
 
 # ---------------------------------------------------------------- asynchronous resets
 # rst_core_n and rst_ring_n are asynchronous to both clocks and enter only the
 # reset synchronizers of the copies, so their delay is bounded (1 ns) like a
-# crossing and hold is not checked.
+# crossing and hold is not checked. The crossings between the two clocks lie
+# inside the copies, whose own constraints bound them; the copies' views hold
+# no path from one clock to the other.
 set reset_pins [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold                     -from $reset_pins

@@ -34,43 +34,29 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
-# ---------------------------------------------------------------- clk_core ports
-source /opt/signoff/sdc.tcl
+# ---------------------------------------------------------------- port budgets
+# Every port keeps 4.0 ns, counted from the mean clock arrival at the
+# registers of the copy that it serves (kakapo_stack_copies.tcl). The shared
+# inputs count from u_dec0.
+source constraints/kakapo_stack_copies.tcl
 
-set core_outside [at_mean_arrival clk_core]
+for {set copy 0} {$copy < 8} {incr copy} {
+    set_copy_budget input  [get_ports "ch${copy}_data\[*\] ch${copy}_valid dec${copy}_ready"] \
+                           u_dec$copy clk_core 4000 0
+    set_copy_budget output [get_ports "ch${copy}_ready dec${copy}_data\[*\] dec${copy}_last dec${copy}_valid"] \
+                           u_dec$copy clk_core 4000 0
+}
 
-# Chains 0 to 14 are clocked by clk_core. They enter at u_dec0 and leave
-# from u_dec7.
+# Chains 0 to 14 are clocked by clk_core and chain 15 by clk_ring. They enter
+# at u_dec0 and leave from u_dec7.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
+set_copy_budget input  [concat [get_ports {rst_core_n scan_en test_mode}] $core_scan_in] u_dec0 clk_core 4000 0
+set_copy_budget output $core_scan_out u_dec7 clk_core 4000 0
 
-set core_in  [concat [get_ports {ch*_data[*] ch*_valid dec*_ready rst_core_n scan_en test_mode}] $core_scan_in]
-set core_out [concat [get_ports {ch*_ready dec*_data[*] dec*_last dec*_valid}] $core_scan_out]
-set_input_delay  {*}$core_outside -max 4000 $core_in
-set_input_delay  {*}$core_outside -min 0    $core_in
-set_output_delay {*}$core_outside -max 4000 $core_out
-set_output_delay {*}$core_outside -min 0    $core_out
-
-# ---------------------------------------------------------------- clk_ring ports
-set ring_outside [at_mean_arrival clk_ring]
-
-# Chain 15 is clocked by clk_ring.
-set ring_in  [get_ports {ring_in_data[*] ring_in_valid rst_ring_n scan_in[15]}]
-set ring_out [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]
-set_input_delay  {*}$ring_outside -max 4000 $ring_in
-set_input_delay  {*}$ring_outside -min 0    $ring_in
-set_output_delay {*}$ring_outside -max 4000 $ring_out
-set_output_delay {*}$ring_outside -min 0    $ring_out
-
-# ---------------------------------------------------------------- clock crossings
-# clk_core and clk_ring stay asynchronous in shift. No chain crosses between
-# them, and the functional crossings keep the same 1 ns bound without a hold
-# check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_copy_budget input  [get_ports {ring_in_data[*] ring_in_valid rst_ring_n scan_in[15]}]  u_dec0 clk_ring 4000 0
+set_copy_budget output [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]        u_dec7 clk_ring 4000 0

@@ -534,8 +534,10 @@ The block has 16 scan chains. Chains 0 to 14 hold the core flops, balanced to
 within one flop, and chain 15 holds the ring flops, so no chain crosses a
 clock. ``scan_in`` pins sit on the south edge and ``scan_out`` pins on the
 north edge at the same x offsets. Each chain ends in a negative-level lockup
-latch, so ``scan_out`` changes on the falling edge. ``ring_out_*`` is launched
-the same way. In the stack each hop from one copy to the next thus has half a
+latch, so ``scan_out`` changes on the falling edge, and an AND gate with
+``scan_en``, so ``scan_out`` is 0 outside shift: the last flop of a chain may
+hold data that no reset clears, and no output of the block is unknown after
+reset. ``ring_out_*`` is launched the same way as ``scan_out``. In the stack each hop from one copy to the next thus has half a
 period of hold margin whatever the clock skew between the copies. The flops
 are swapped for scan flops after the floorplan and stitched by location after
 the first global placement.
@@ -615,6 +617,18 @@ includes the lateral drop in the block's M7 and M5. The stack's run feeds its M9
 assumed bump points. The macros are taken at 3 mW each for the 256x128 and
 64x256 macros and 2 mW each for the 256x64 macros, 23 mW in all, as
 estimates.
+
+The stack puts those M8 straps (1.6 um, VDD 10 um and VSS 30 um into every
+40 um of each copy) on each copy's M7 pins, and vertical M9 pairs (1.6 um
+straps, 2.0 um apart) over the whole column at a pitch of 19.656 um, an
+eighth of the width between the strips' centres, from the south edge to the
+north edge. The bumps are assumed every 40 um along each M9 strap, each a
+16 um pad. The stack's share of the drop runs from the bumps to the copies'
+M7 pins, where the block's own run is fed, so the two shares add up. At
+three M9 pairs over each copy and straps that stopped at the last M8 strap,
+that share came to 3.4% (VDD) and 6.6% (VSS) with each copy's power drawn
+evenly over its M7 pins; the pitch and the full-length straps brought it
+to 1.1% and 1.0% (run R10).
 
 10. Timing budgets
 ==================
@@ -797,6 +811,41 @@ the channel and decoded ports, so 490 ps for ``chK_*`` and 545 ps for
 pins lie on the copies' south and north edges. In ``shift`` every port keeps
 4.0 ns. The stack is timed with the block's Liberty views, so its run is the
 timing check of eight stacked copies.
+
+As in the block, the budgets count from the mean clock arrival at the
+registers, here those of the copy that a port serves (``u_dec0`` for the
+ring, ``scan_in`` and the shared inputs, ``u_dec7`` for ``ring_out_*`` and
+``scan_out``). The stack has no register of its own, and a copy's registers
+sit behind its Liberty view, so the constraints count from the copy's clock
+pin and add the block's mean arrival behind it, which the block's layout
+run writes beside its views for each corner (196.3 ps for ``clk_core`` and
+184.6 ps for ``clk_ring`` at SS in run R09). The spine's derates (5% each
+way on about 400 ps at SS) put the pin's early arrival about 40 ps before
+its late one, and an external register sees both, so the hold side of each
+budget carries 40 ps more: an input stays stable for the block's mean
+arrival plus 40 ps after the clock reaches the copy's pin.
+
+=================== ========================================== ==============================
+Port                Setup side, from the copy's clock pin      Hold side, from the copy's pin
+=================== ========================================== ==============================
+``chK_data``,       input, 490 ps + mean arrival               mean arrival + 40 ps
+``chK_valid``
+``chK_ready``       output, 490 ps - mean arrival              40 ps - mean arrival
+``decK_ready``      input, 545 ps + mean arrival               mean arrival + 40 ps
+``decK_*`` out      output, 545 ps - mean arrival              40 ps - mean arrival
+ring, chain 15      4.0 ns from the mean arrival, both ways    as above
+``scan_*`` 0 to 14  500 ps in, 250 ps out (``func``)           as above
+all in ``shift``    4.0 ns                                     as above
+=================== ========================================== ==============================
+
+The views carry the block's timing as OpenSTA writes it: setup and hold
+arcs with the block's 5% derates, clock-to-output arcs without them. A
+level above derates cell delays and not timing checks, so its own 5% cell
+derate puts the clock-to-output arcs at the block's figures and leaves the
+checks as they are. The views are written with ``scan_en`` free, so that
+they hold the scan arcs of ``shift`` as well, and with ``test_mode`` at 0,
+whose reset bypass would otherwise give the reset pins arcs that no
+functional path has.
 
 The stack's testbench reaches every copy by hop count and by broadcast. It
 reads each copy's ``ID`` and ``RING_STATUS``, loads the maps by a broadcast

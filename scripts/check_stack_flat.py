@@ -13,7 +13,7 @@ HOLD_CORNERS = ("SS", "FF")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--inputs", nargs="*", help="files that must exist before the timing runs")
-parser.add_argument("--corner")
+parser.add_argument("--corner", help="the corner, then the mode of the constraints")
 parser.add_argument("--flat", help="figures of the flat run")
 parser.add_argument("--liberty", help="figures of the run with the block's view")
 args = parser.parse_args()
@@ -57,7 +57,7 @@ view = figures(args.liberty)
 
 # ---------------------------------------------------------------- flat slack
 for side, corners in (("setup", SETUP_CORNERS), ("hold", HOLD_CORNERS)):
-    if args.corner not in corners:
+    if args.corner.split()[0] not in corners:
         continue
     value = flat.get(("all", "all", side), "none")
     try:

@@ -14,9 +14,19 @@ source flow/lib/corners.tcl
 set lib_dir $platform_dir/lib/NLDM
 set_thread_count $env(FLOW_THREADS)
 
+set sdc_mode  $env(STACK_SDC_MODE)
+
+# The functional buses are compared in func. The scan hops between copies
+# exist only in shift, since in func the case analysis on scan_en holds
+# the copies' scan_out gates in the flat netlists, while the view, written
+# with scan_en free, keeps their arcs.
 set copies {u_dec0 u_dec1 u_dec2 u_dec3 u_dec4 u_dec5 u_dec6 u_dec7}
-set buses  {ch_data ch_valid ch_ready dec_data dec_last dec_valid dec_ready
-            ring_in_data ring_in_valid ring_out_data ring_out_valid scan_in scan_out}
+if {$sdc_mode eq "func"} {
+    set buses {ch_data ch_valid ch_ready dec_data dec_last dec_valid dec_ready
+               ring_in_data ring_in_valid ring_out_data ring_out_valid}
+} else {
+    set buses {scan_in scan_out}
+}
 
 # ---------------------------------------------------------------- design
 foreach file [corner_libraries $corner] {
@@ -39,8 +49,18 @@ if {$mode eq "flat"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/${block}_stack_func.sdc
+set ::stack_corner $corner
+read_sdc constraints/${block}_stack_${sdc_mode}.sdc
 set_propagated_clock [all_clocks]
+
+# The crossings between the two clocks lie inside the copies, where the
+# block's own constraints bound them (1 ns, no hold check). The stack's
+# constraints leave them out, since its views hold no such path; the flat
+# netlists do, so both runs take the block's bounds.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # ---------------------------------------------------------------- boundary nets
 # The copies' pins exist only in the view run, where each is a cell pin. The

@@ -45,8 +45,152 @@ model = ["sim/fakeram7_64x256.sv"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# ---------------------------------------------------------------- extra benches
+# The stack's own bench decodes workload words, which converge in their first
+# round. The block's bench and the two-copy chain bench run on the same RTL
+# for the multi-round, reset and ring paths of the copies.
+[[extra_bench]]
+top      = "kakapo_tb"
+files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
+            "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
+            "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
+plusargs = ["+test=diversity"]
+
+[[extra_bench]]
+top      = "kakapo_tb"
+files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
+            "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
+            "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
+plusargs = ["+test=reset_core"]
+
+[[extra_bench]]
+top      = "kakapo_tb"
+files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
+            "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
+            "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
+plusargs = ["+test=reset_ring"]
+
+[[extra_bench]]
+top      = "kakapo_tb"
+files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
+            "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
+            "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
+plusargs = ["+test=reset_both"]
+
+[[extra_bench]]
+top      = "kakapo_chain_tb"
+files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
+            "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
+            "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_chain_tb.sv"]
+plusargs = ["+test=chain"]
+
+# ---------------------------------------------------------------- port budgets
+# The stack's budgets count from the mean clock arrival at the registers of
+# the copy that a port serves (Kakapo-LDPC specification, "Stack"). The
+# constraints give them from the copy's clock pin, so each number here is
+# the block's budget (less 10 ps of strip wire on the channel and decoded
+# ports) plus the block's mean arrival behind the pin (196 ps at SS, 128 ps
+# at FF in run R09), and the hold side carries the spine's 40 ps spread on
+# top. The bounds hold at every corner and leave some 20 ps for the block's
+# arrival to move between layouts.
+[[timing.port]]
+name      = "ch*_data*"
+modes     = ["func"]
+input_ns  = [0.28, 0.60]
+
+[[timing.port]]
+name      = "ch*_valid"
+modes     = ["func"]
+input_ns  = [0.28, 0.60]
+
+[[timing.port]]
+name      = "ch*_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name      = "dec*_ready"
+modes     = ["func"]
+input_ns  = [0.28, 0.65]
+
+[[timing.port]]
+name      = "dec*_data*"
+modes     = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "dec*_last"
+modes     = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "dec*_valid"
+modes     = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "ring_in_*"
+input_ns  = [0.28, 4.10]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 3.79]
+
+[[timing.port]]
+name      = "scan_in[15]"
+input_ns  = [0.28, 4.10]
+
+[[timing.port]]
+name      = "scan_out[15]"
+output_ns = [0.0, 3.79]
+
+# Chains 0 to 14 in func: scan_in keeps the block's 500 ps, and scan_out,
+# held at 0 by its gate while scan_en is 0, the block's 250 ps.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.28, 0.61]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.03]
+
+# Every other port in shift keeps 4.0 ns.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.28, 4.10]
+output_ns = [0.0, 3.78]
+
+# ---------------------------------------------------------------- crossings
+# The raw resets reach only the copies' reset pins. Inside each copy they
+# enter only the reset synchronizers of their own domain, which the block's
+# own sign-off proves (scheme reset); the stack sees no register behind the
+# pins, so the entry rests on that run.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+to     = ["u_dec*.rst_core_n", "u_dec*.rst_ring_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only the copies' reset pins, behind which the block's sign-off proves two-flop reset synchronizers of the pin's own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the copies' reset synchronizers, and the tester holds both reset pins static while it shifts"
+
 # ---------------------------------------------------------------- power
 # The copies' timing views carry no power, so each copy is taken at the
-# block's own sign-off figure (power_mw, 73.2 mW).
-[power]
-macro_mw.kakapo = 73.2
+# block's own sign-off figure, from its report above.

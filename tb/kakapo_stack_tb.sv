@@ -256,12 +256,26 @@ module kakapo_stack_tb;
     longint     out_cycles [$];
     longint     sent_cycle;
 
+    // scan_en is held at 0 in this bench, so the gate at the end of each chain
+    // holds every scan_out at 0, from the first clock edge on. The stack's
+    // functional constraints rest on this (a false path to scan_out).
+    always @(posedge clk_core) begin
+        if (core_cycle > 0 && scan_out !== 16'h0000)
+            fail($sformatf("scan_out is %04h while scan_en is 0", scan_out));
+    end
+
+    // Nothing is taken while the ring is held in reset: the copies may start
+    // from any state, and ring_out_valid is defined only once the reset has
+    // reached their ring nodes.
     always @(posedge clk_ring) begin
-        if (ring_out_valid === 1'b1) begin
+        if (rst_ring_n !== 1'b1) begin
+            // held in reset
+        end
+        else if (ring_out_valid === 1'b1) begin
             out_bytes.push_back(ring_out_data);
             out_cycles.push_back(ring_cycle);
         end
-        else if (ring_out_valid !== 1'b0 && rst_ring_n) begin
+        else if (ring_out_valid !== 1'b0) begin
             fail("ring_out_valid is unknown");
         end
     end
@@ -641,6 +655,7 @@ module kakapo_stack_tb;
         @(negedge clk_core) rst_core_n = 1'b1;
         @(negedge clk_ring) rst_ring_n = 1'b1;
         ring_idle(8);
+        expect_quiet_ring("the reset");
 
         configure();
 
