@@ -11,12 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- strips and bumps
 # Rails on M1 and M2 feed the strip rows, and M5 and M6 straps in the
-# strips carry them up to the M9 straps. The M9 straps run north over both
-# strips and three columns of the copies, 39.312 um apart, and carry the
-# assumed bumps.
+# strips carry them up to the M9 straps. The M9 pairs run from the south
+# edge to the north edge over both strips and seven columns of the copies,
+# 19.656 um apart, and carry the assumed bumps. At twice that pitch, and
+# with straps that stopped at the last M8 strap they joined, the drop from
+# the bumps to the copies' M7 pins was 3.4% (VDD) and 6.6% (VSS) against
+# the stack's 2% (run R10, the project's own check).
 set m9_width   1.6
 set m9_spacing 2.0
-set m9_pitch   [expr {($die_width - $strip_width) / 4}]
+set m9_pitch   [expr {($die_width - $strip_width) / 8}]
 set m9_offset  [expr {$strip_width / 2 - ($m9_width + $m9_spacing) / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -25,12 +28,36 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184 -offset 2.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+    -extend_to_boundary
+
+# Under the strips' M9 straps, M7 straps of the block's width take the M6
+# straps up. A via stack straight from M6 to M9 left M7 landings narrower
+# than the M7 width rule and V6 cuts 34 nm apart (M7.W.2 and V6.S.1-2-3 in
+# run R08), so each step has a strap and the cut pitches of the block's
+# grid. One pair stands in each strip, centred under its M9 pair.
+set m7_width   0.544
+set m7_spacing [expr {$m9_width + $m9_spacing - $m7_width}]
+set m7_offset  [expr {$m9_offset + ($m9_width - $m7_width) / 2}]
+foreach strip {0 8} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch \
+        -offset [expr {$m7_offset + $strip * $m9_pitch}] -number_of_straps 1
+}
+
+# The copies' M8 straps end over the copies, and without more the strips
+# and the copies were three pieces of each net (check_power_grid, run R10).
+# With one M8 pair of the core grid in the strips at the south end, below
+# u_dec0's first straps, pdngen carries those first straps across both
+# strips to the strips' M9, and each net is one piece.
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch 40 -offset 1.0 \
+    -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- copies
 # The chip's M8 straps are horizontal, VDD 10 um and VSS 30 um into every
