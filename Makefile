@@ -151,9 +151,33 @@ power-sources: $(BUILD)/final.odb scripts/power_sources.py
 	@python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(BLOCK)_power.toml
 
 # The block's sign-off, then the project's own checks on the same layout.
+# The committed hand-off views: abstract, timing views, mean clock arrivals,
+# constraints and pin order, copied from the last build. The sign-off's
+# rebuilt check holds them to the ones that make builds.
+HANDOFF_VIEWS := kakapo.lef kakapo.sdc kakapo_pins.csv \
+                 $(foreach corner,ss tt ff,kakapo_$(corner).lib kakapo_$(corner)_arrival.tcl)
+
+.PHONY: commit-views
+commit-views: $(BUILD)/views/kakapo_ff.lib
+	@mkdir -p views
+	@for file in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
+	@ls -l $(addprefix views/,$(HANDOFF_VIEWS))
+
+# Every level from a clean checkout: the block's layout and its sign-off,
+# then the stack's layout from the block's views and its sign-off, then the
+# project's own checks. A level that fails does not stop the others; the
+# target fails at the end if any step did.
+.PHONY: signoff-block
 signoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
+	$(MAKE) --no-print-directory stack-gds stack-power-sources || status=1; \
+	$(MAKE) --no-print-directory stack-signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-block: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK)
-	$(MAKE) checks
 
 # The drawn picture is reduced to a palette to keep the committed file small.
 doc/layout_placed.png: $(BUILD)/4_place.odb flow/lib/picture.tcl
@@ -203,7 +227,7 @@ clean-layout:
 include tools/checks.mk
 
 OWN_CHECKS := check-scan check-xprop check-clock-tree check-layout-figures \
-              check-idle-power check-views check-stack-flat check-clock-slew
+              check-idle-power check-views check-stack-flat check-stack-ir check-clock-slew
 
 .PHONY: checks $(OWN_CHECKS)
 
@@ -221,6 +245,9 @@ VIEWS_DIR     ?= $(BUILD)/views
 STACK_BUILD   ?= build/$(BLOCK)_stack
 VIEW_SLEW     ?= 10
 VIEW_LOAD     ?= 23.04
+# The late cell-delay derate of the constraints, which the level above puts
+# on the views' delay arcs (Kakapo-LDPC specification, "Timing").
+VIEW_DERATE   ?= 1.05
 
 checks:
 	@failed=""; \
@@ -306,7 +333,8 @@ check-views:
 	      VIEW_FIGURES=$(CHECKS_DIR)/views_$${name}_block.txt VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) \
 	      $(call layout_session,scripts/check_views.tcl,$(CHECKS_DIR)/views_$$name.log) ) || { status=1; continue; }; \
 	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/$(BLOCK)_$$name.lib --corner $$corner \
-	        --figures $(CHECKS_DIR)/views_$${name}_block.txt --slew $(VIEW_SLEW) --load $(VIEW_LOAD) || status=1; \
+	        --figures $(CHECKS_DIR)/views_$${name}_block.txt --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
+	        --delay-derate $(VIEW_DERATE) || status=1; \
 	done; \
 	exit $$status
 
@@ -314,26 +342,38 @@ check-views:
 # one pair of sessions a corner. The view session runs first, because it
 # writes the names of the stack's boundary nets.
 STACK_INPUTS = $(STACK_BUILD)/final.v $(STACK_BUILD)/final.spef $(BUILD)/final.v $(BUILD)/final.spef \
-               $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+               $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(BLOCK)_$(corner).lib $(VIEWS_DIR)/$(BLOCK)_$(corner)_arrival.tcl)
 
 check-stack-flat:
 	@python3 scripts/check_stack_flat.py --inputs $(STACK_INPUTS)
 	@mkdir -p $(STACK_BUILD)/checks
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
-	    name=$$(echo $$corner | tr A-Z a-z); \
+	  for sdc in func shift; do \
+	    name=$$(echo $$corner | tr A-Z a-z)_$$sdc; \
 	    rm -f $(STACK_BUILD)/checks/stack_*_$$name.txt; \
 	    for mode in liberty flat; do \
-	        ( CHECK_CORNER=$$corner STACK_MODE=$$mode STACK_DIR=$(STACK_BUILD) \
+	        ( CHECK_CORNER=$$corner STACK_MODE=$$mode STACK_SDC_MODE=$$sdc STACK_DIR=$(STACK_BUILD) \
 	          STACK_NETS=$(STACK_BUILD)/checks/stack_nets_$$name.txt \
 	          STACK_FIGURES=$(STACK_BUILD)/checks/stack_$${mode}_$$name.txt \
 	          $(call layout_session,scripts/stack_timing.tcl,$(STACK_BUILD)/checks/stack_$${mode}_$$name.log) ) \
 	            || status=1; \
 	    done; \
-	    python3 scripts/check_stack_flat.py --corner $$corner --flat $(STACK_BUILD)/checks/stack_flat_$$name.txt \
+	    python3 scripts/check_stack_flat.py --corner "$$corner $$sdc" --flat $(STACK_BUILD)/checks/stack_flat_$$name.txt \
 	        --liberty $(STACK_BUILD)/checks/stack_liberty_$$name.txt || status=1; \
+	  done; \
 	done; \
 	exit $$status
+
+# The stack's share of the static drop, from the assumed bumps to the
+# copies' M7 pins, with each copy at the power of the block's own sign-off
+# run. It stands in for the sign-off's ir at the stack, whose solver draws
+# each copy's current from the middle of its M7 pins.
+BLOCK_REPORT ?= build/signoff_$(BLOCK)/report.json
+check-stack-ir:
+	@python3 scripts/check_stack_flat.py --inputs $(STACK_BUILD)/final.def signoff/$(BLOCK)_stack_power.toml $(BLOCK_REPORT)
+	@python3 scripts/stack_ir.py --def $(STACK_BUILD)/final.def --sources signoff/$(BLOCK)_stack_power.toml \
+	    --power-mw $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(BLOCK_REPORT))
 
 # Clock-path slew, judged only where the constraints set a limit for it.
 check-clock-slew:
@@ -358,10 +398,10 @@ check-clock-slew:
 
 STACK_STAMPS := $(STACK_BUILD)/stamps
 STACK_VIEWS  := build/kakapo/views
-STACK_COPY   := $(STACK_VIEWS)/kakapo.lef $(foreach corner,ss tt ff,$(STACK_VIEWS)/kakapo_$(corner).lib) \
-                build/kakapo/final.gds
+STACK_COPY   := $(STACK_VIEWS)/kakapo.lef $(foreach corner,ss tt ff,$(STACK_VIEWS)/kakapo_$(corner).lib \
+                $(STACK_VIEWS)/kakapo_$(corner)_arrival.tcl) build/kakapo/final.gds
 STACK_COMMON := flow/lib/common.tcl flow/lib/stack_common.tcl flow/kakapo_stack/setup.tcl \
-                constraints/kakapo_stack_func.sdc
+                constraints/kakapo_stack_func.sdc constraints/kakapo_stack_copies.tcl
 STACK_LATE   := $(STACK_COMMON) flow/kakapo_stack/route.tcl
 
 define stack_stamp
@@ -378,7 +418,8 @@ stack-route:     $(STACK_BUILD)/4_route.odb
 stack-finish:    $(STACK_BUILD)/final.odb
 stack-gds:       $(STACK_BUILD)/final.gds
 
-$(STACK_STAMPS)/synth.sha: rtl/kakapo_stack.sv constraints/kakapo_stack_func.sdc tools/stack.mk FORCE
+$(STACK_STAMPS)/synth.sha: rtl/kakapo_stack.sv constraints/kakapo_stack_func.sdc constraints/kakapo_stack_copies.tcl \
+                          tools/stack.mk FORCE
 	$(stack_stamp)
 
 $(STACK_BUILD)/synth.v: $(STACK_STAMPS)/synth.sha
@@ -449,4 +490,4 @@ stack-power-sources: $(STACK_BUILD)/final.odb flow/kakapo_stack/bumps.py
 	@python3 flow/kakapo_stack/bumps.py $(STACK_BUILD)/final.def signoff/kakapo_stack_power.toml
 
 stack-signoff: $(STACK_BUILD)/final.gds
-	signoff run signoff/kakapo_stack.toml -j $(THREADS) --out build/signoff_stack
+	signoff run signoff/kakapo_stack.toml --out build/signoff_stack
