@@ -32,8 +32,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
     -extend_to_boundary
 
 # Under the strips' M9 straps, M7 straps of the block's width take the M6
-# straps up. A via stack straight from M6 to M9 left M7 landings narrower
-# than the M7 width rule and V6 cuts 34 nm apart (M7.W.2 and V6.S.1-2-3 in
+# straps up. A via stack straight from M6 to M9 left M7 landings wider than
+# the M7 width rule allows and V6 cuts 34 nm apart (M7.W.2 and V6.S.1-2-3 in
 # run R08), so each step has a strap and the cut pitches of the block's
 # grid. One pair stands in each strip, centred under its M9 pair.
 set m7_width   0.544
@@ -44,19 +44,22 @@ foreach strip {0 8} {
         -offset [expr {$m7_offset + $strip * $m9_pitch}] -number_of_straps 1
 }
 
-# The copies' M8 straps end over the copies, and without more the strips
-# and the copies were three pieces of each net (check_power_grid, run R10).
-# With one M8 pair of the core grid in the strips at the south end, below
-# u_dec0's first straps, pdngen carries those first straps across both
-# strips to the strips' M9, and each net is one piece.
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch 40 -offset 1.0 \
-    -number_of_straps 1
+# Horizontal M8 pairs every 20 um join the strips' M7 straps to their M9
+# straps through discrete via arrays. Joined directly, each M7 strap and
+# the M9 strap above it made one via array along the whole column, which
+# the sign-off's solver took as one point: a spine buffer 880 um from it
+# read a drop of 50.6% (run R10). The pairs stay in the strips, since the
+# copies' own M8 straps take that layer over the copies. The lowest pair,
+# below u_dec0's first straps, also lets pdngen carry those straps across
+# both strips to the strips' M9, so that each net is one piece (without
+# it, the strips and the copies were three pieces of each net).
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch 20 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- copies
