@@ -72,7 +72,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring"
+      "+test=ring",
+      "+test=diversity"
     ]
   },
   "spec": "doc/spec.rst",

@@ -215,7 +215,7 @@ module kakapo_stack_tb;
         $readmemh({folder, "channel.hex"}, channel);
         $readmemh({folder, "expected.hex"}, expected);
         $readmemh({folder, "index.hex"}, index);
-        if ($isunknown(index[0]) || index[0] < COPIES || index[0] > MAX_WORDS)
+        if ($isunknown(index[0]) || index[0] < 1 || index[0] > MAX_WORDS)
             fail($sformatf("case %s has no usable word count", name));
     endtask
 
@@ -554,6 +554,7 @@ module kakapo_stack_tb;
 
     // Copy K decodes word K of the workload, all at once.
     task automatic run_workload();
+        if (index[0] < COPIES) fail($sformatf("the workload case has %0d words for %0d copies", index[0], COPIES));
         fork
             decode(0, 0);
             decode(1, 1);
@@ -587,6 +588,35 @@ module kakapo_stack_tb;
         if (ready_pattern() !== '1) fail($sformatf("ch_ready is %b after the workload", ready_pattern()));
         for (int copy = 0; copy < COPIES; copy++)
             if (dec_valid[copy] !== 1'b0) fail($sformatf("copy %0d still shows a decoded beat", copy));
+    endtask
+
+    // The diversity case's words on every copy: later rounds, channel and
+    // snapshot restarts, the snapshot returned from a failed word, and a
+    // codeword found in a round's last iteration. In three passes with all
+    // copies at once, copy K takes words K, K + 2 and K + 4 (modulo the
+    // case's word count), so each copy meets a failed word and a restart.
+    task automatic run_diversity();
+        int words;
+        words = int'(index[0]);
+        for (int pass = 0; pass < 3; pass++) begin
+            fork
+                decode(0, (0 + 2 * pass) % words);
+                decode(1, (1 + 2 * pass) % words);
+                decode(2, (2 + 2 * pass) % words);
+                decode(3, (3 + 2 * pass) % words);
+                decode(4, (4 + 2 * pass) % words);
+                decode(5, (5 + 2 * pass) % words);
+                decode(6, (6 + 2 * pass) % words);
+                decode(7, (7 + 2 * pass) % words);
+            join
+        end
+        for (int copy = 0; copy < COPIES; copy++) begin
+            expect_register(copy, REG_WORD_COUNT, 32'd3);
+            expect_register(copy, REG_LAST_STATUS_LO, index[1 + (copy + 4) % words][31:0]);
+            expect_register(copy, REG_LAST_STATUS_HI, index[1 + (copy + 4) % words][63:32]);
+        end
+        @(negedge clk_core);
+        if (ready_pattern() !== '1) fail($sformatf("ch_ready is %b after the diversity words", ready_pattern()));
     endtask
 
     // Packets that no copy consumes, replies and the broadcast read.
@@ -647,7 +677,7 @@ module kakapo_stack_tb;
         string test;
 
         if (!$value$plusargs("test=%s", test)) test = "workload";
-        load_case("workload");
+        load_case(test == "diversity" ? "diversity" : "workload");
 
         // Both resets together for well over their minimum lengths, with
         // both clocks running.
@@ -660,8 +690,9 @@ module kakapo_stack_tb;
         configure();
 
         case (test)
-            "workload": run_workload();
-            "ring":     run_ring();
+            "workload":  run_workload();
+            "ring":      run_ring();
+            "diversity": run_diversity();
             default:    fail($sformatf("unknown test %s", test));
         endcase
 
