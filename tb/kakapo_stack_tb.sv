@@ -592,28 +592,38 @@ module kakapo_stack_tb;
 
     // The diversity case's words on every copy: later rounds, channel and
     // snapshot restarts, the snapshot returned from a failed word, and a
-    // codeword found in a round's last iteration. In three passes with all
-    // copies at once, copy K takes words K, K + 2 and K + 4 (modulo the
-    // case's word count), so each copy meets a failed word and a restart.
+    // codeword found in a round's last iteration. Each copy takes four words
+    // in four passes, all copies at once: word 0 (a channel restart), word 1
+    // (a snapshot restart), a failed word (2 on even copies, 5 on odd ones)
+    // and word 3 or 4, each copy in its own order.
+    function automatic int diversity_word(input int copy, input int pass);
+        int words [4];
+        words[0] = 0;
+        words[1] = 1;
+        words[2] = (copy % 2 == 0) ? 2 : 5;
+        words[3] = (copy % 4 < 2) ? 3 : 4;
+        return words[(pass + copy) % 4];
+    endfunction
+
     task automatic run_diversity();
-        int words;
-        words = int'(index[0]);
-        for (int pass = 0; pass < 3; pass++) begin
+        if (index[0] < 6) fail($sformatf("the diversity case has %0d words, six are used", index[0]));
+        for (int pass = 0; pass < 4; pass++) begin
             fork
-                decode(0, (0 + 2 * pass) % words);
-                decode(1, (1 + 2 * pass) % words);
-                decode(2, (2 + 2 * pass) % words);
-                decode(3, (3 + 2 * pass) % words);
-                decode(4, (4 + 2 * pass) % words);
-                decode(5, (5 + 2 * pass) % words);
-                decode(6, (6 + 2 * pass) % words);
-                decode(7, (7 + 2 * pass) % words);
+                decode(0, diversity_word(0, pass));
+                decode(1, diversity_word(1, pass));
+                decode(2, diversity_word(2, pass));
+                decode(3, diversity_word(3, pass));
+                decode(4, diversity_word(4, pass));
+                decode(5, diversity_word(5, pass));
+                decode(6, diversity_word(6, pass));
+                decode(7, diversity_word(7, pass));
             join
         end
         for (int copy = 0; copy < COPIES; copy++) begin
-            expect_register(copy, REG_WORD_COUNT, 32'd3);
-            expect_register(copy, REG_LAST_STATUS_LO, index[1 + (copy + 4) % words][31:0]);
-            expect_register(copy, REG_LAST_STATUS_HI, index[1 + (copy + 4) % words][63:32]);
+            expect_register(copy, REG_WORD_COUNT, 32'd4);
+            expect_register(copy, REG_FAIL_COUNT, 32'd1);
+            expect_register(copy, REG_LAST_STATUS_LO, index[1 + diversity_word(copy, 3)][31:0]);
+            expect_register(copy, REG_LAST_STATUS_HI, index[1 + diversity_word(copy, 3)][63:32]);
         end
         @(negedge clk_core);
         if (ready_pattern() !== '1) fail($sformatf("ch_ready is %b after the diversity words", ready_pattern()));
