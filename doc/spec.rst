@@ -856,10 +856,10 @@ eight at once, and then a second word on ``u_dec0`` and ``u_dec7``. Each copy
 pauses its channel and decoded ports in a pattern of its own, so a port joined
 to the wrong copy loses or repeats beats. Its ring run (``test=ring``) checks
 the latency and hop count of packets that pass the whole stack, and resets
-each clock domain alone. Its diversity run (``test=diversity``) decodes the
-six words of the diversity case on every copy in three passes, so that each
-copy meets later rounds, channel and snapshot restarts and a failed word
-returned from the snapshot. The scan path through the copies is not simulated,
+each clock domain alone. Its diversity run (``test=diversity``) decodes four
+words of the diversity case on every copy in four passes: a channel restart,
+a snapshot restart, a failed word returned from the snapshot, and a word
+that converges late in round 0 or in round 1. The scan path through the copies is not simulated,
 because the block's RTL drives ``scan_out`` to 0 until the chains are
 stitched in layout.
 
