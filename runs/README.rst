@@ -14,9 +14,15 @@ R05  landing checks, clean clone  c57e932         n/a       n/a       n/a       
 R06  full sign-off, SIGNOFF PASS  efd2d41         +176.4    0         +13.1      21        0    11,141      ``r06_signoff_pass.rst``
 R07  own checks                   efd2d41         n/a       n/a       n/a        n/a       n/a  n/a         ``r07_own_checks.rst``
 R08  stack route, sign-off part   83aae72         n/a       n/a       n/a        n/a       n/a  n/a         ``r08_stack_first_layout.rst``
+R09  full sign-off, SIGNOFF PASS  fc31f71 (tree)  +189.1    0         +13.1      44        0    11,168      ``r09_block_scan_gate.rst``
+R10  stack, full sign-off         90c8f83 (tree)  +124.1    0         +19.9      n/a       0    24 (stack)  ``r10_stack_signoff.rst``
+R11  own checks, both levels      90c8f83 (tree)  n/a       n/a       n/a        n/a       n/a  n/a         ``r11_own_checks.rst``
+R12  stack bench and mutants      347c723         n/a       n/a       n/a        n/a       n/a  n/a         ``r12_stack_mutants.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
 global routing; in these runs no gcell edge was short of real tracks, and
-detailed routing ended clean. "(tree)" marks a run made on the working tree while that commit was the
+detailed routing ended clean. R10's slack is the stack's own: the copies
+timed by the block's views, with the hops between them, in both modes.
+"(tree)" marks a run made on the working tree while that commit was the
 newest, before later edits of the same files were committed.

@@ -16,3 +16,17 @@ kakapo,setup_slack_ns,0.176365
 kakapo,synth_cells,63090
 kakapo,timed_endpoints,54252
 kakapo,wire_length_um,815059
+kakapo_stack,bench_word5_cycles,4675
+kakapo_stack,cell_area_um2,23.6196
+kakapo_stack,core_area_um2,393911
+kakapo_stack,die_area_um2,394635
+kakapo_stack,excepted_endpoints,48
+kakapo_stack,exceptions,7
+kakapo_stack,hold_slack_ns,0.019942
+kakapo_stack,max_delays_ns,1
+kakapo_stack,period_ns,1.111
+kakapo_stack,power_mw,583.869
+kakapo_stack,setup_slack_ns,0.124075
+kakapo_stack,synth_cells,0
+kakapo_stack,timed_endpoints,3618
+kakapo_stack,wire_length_um,37893.2
