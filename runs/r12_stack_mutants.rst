@@ -34,7 +34,16 @@ Bench                                           all (bar 85%)  control (70%)
 workload and ring (R10)                         50.0% (15/30)  85.0% (17/20)
 with diversity, words K, K+2, K+4 (ce58898)     73.3% (22/30)  95.0% (19/20)
 with diversity, four words a copy (347c723)     73.3% (22/30)  95.0% (19/20)
+and ring requests in a held core reset          73.3% (22/30)  95.0% (19/20)
 =============================================== ============== ===============
+
+The last row adds to ``test=ring`` a read of every copy's ID and a write of
+its CTRL while the core is held in reset, with the answers that the
+Kakapo-LDPC interface (section 8.3) gives: the abandoned flag and data 0,
+and RING_STATUS.DROPPED afterwards. It failed as it should on an RTL whose
+ring node drops the abandoned flag (``reply to hop 0 has header 80, expected
+81``), and caught none of the survivors, which need a request in flight as
+the reset comes.
 
 The diversity words caught mutants 7, 9, 13, 15, 16, 18 and 29 and, among
 the control draw, 94 and 109. The second form, which gives every copy both

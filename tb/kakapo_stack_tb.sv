@@ -344,7 +344,8 @@ module kakapo_stack_tb;
         else                ring_send(bytes);
     endtask
 
-    task automatic ring_read(input logic [4:0] hop, input logic [7:0] address, output logic [31:0] value);
+    task automatic ring_read(input logic [4:0] hop, input logic [7:0] address, output logic [31:0] value,
+                             input logic [4:0] flags = 5'd0);
         byte_queue_t reply;
         longint      first_cycle;
         longint      start;
@@ -356,8 +357,9 @@ module kakapo_stack_tb;
         if (first_cycle > start + REPLY_CYCLES)
             fail($sformatf("reply to hop %0d came %0d ring cycles after the read, limit %0d",
                            hop, first_cycle - start, REPLY_CYCLES));
-        if (reply[0] !== header(CMD_READ_REPLY, 5'd0))
-            fail($sformatf("reply to hop %0d has header %02h", hop, reply[0]));
+        if (reply[0] !== header(CMD_READ_REPLY, flags))
+            fail($sformatf("reply to hop %0d has header %02h, expected %02h", hop, reply[0],
+                           header(CMD_READ_REPLY, flags)));
         if (reply[1] !== address)
             fail($sformatf("reply to hop %0d names address %02h, expected %02h", hop, reply[1], address));
         value = {reply[5], reply[4], reply[3], reply[2]};
@@ -660,9 +662,21 @@ module kakapo_stack_tb;
         expect_register(5, 8'h1A, 32'h0);
 
         // Core reset alone clears every enable, and the ring still answers.
+        // While each ring node sees its core in reset, a read of a core
+        // register is answered at once with the abandoned flag and data 0,
+        // and a write for the core is dropped, which RING_STATUS.DROPPED
+        // shows afterwards (interface, section 8.3).
         @(negedge clk_core) rst_core_n = 1'b0;
-        #100ns;
+        ring_idle(8);
+        for (int copy = 0; copy < COPIES; copy++) begin
+            ring_read(5'(copy), REG_ID, value, 5'd1);
+            check32($sformatf("copy %0d ID read in a core reset", copy), value, 32'h0);
+            ring_write(5'(copy), REG_CTRL, 32'h1);
+        end
+        ring_idle(SETTLE_CYCLES);
         @(negedge clk_core) rst_core_n = 1'b1;
+        ring_idle(8);
+        for (int copy = 0; copy < COPIES; copy++) expect_register(copy, REG_RING_STATUS, 32'h4);
         expect_ready('0, "a core reset");
         for (int copy = 0; copy < COPIES; copy++) expect_register(copy, REG_CTRL, 32'h0);
         ring_write(HOP_ALL, REG_CTRL, 32'h1);
