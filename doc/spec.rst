@@ -855,8 +855,9 @@ each copy's ``chK_ready`` and register reads must show. Its workload run
 eight at once, and then a second word on ``u_dec0`` and ``u_dec7``. Each copy
 pauses its channel and decoded ports in a pattern of its own, so a port joined
 to the wrong copy loses or repeats beats. Its ring run (``test=ring``) checks
-the latency and hop count of packets that pass the whole stack, and resets
-each clock domain alone. Its diversity run (``test=diversity``) decodes four
+the latency and hop count of packets that pass the whole stack, reads and
+writes every copy while its core is held in reset, and resets each clock
+domain alone. Its diversity run (``test=diversity``) decodes four
 words of the diversity case on every copy in four passes: a channel restart,
 a snapshot restart, a failed word returned from the snapshot, and a word
 that converges late in round 0 or in round 1. The scan path through the copies is not simulated,
