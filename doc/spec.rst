@@ -556,8 +556,18 @@ nine macros take 10,438 um\ :sup:`2` (section 11.4). The planning estimate of
 
     *W* x 2 *W* = (8,000 + 10,438) / 0.47 = 39,230 um\ :sup:`2`, so *W* = 140 um.
 
-The outline is therefore about 140 x 280 um. The cell area is an estimate. It
-is replaced by the first synthesis, and the outline is fixed at RTL freeze.
+The outline is therefore about 140 x 280 um at planning. At RTL freeze it was
+fixed from the synthesized netlist of the frozen RTL (run R09): 63,090 cells
+of 9,088 um\ :sup:`2` and the macros need a core of 41,545 um\ :sup:`2` at 47%.
+With a margin of 1.08 um between die and core on every side,
+
+    (*W* - 2.16) x (2 *W* - 2.16) = 41,545 um\ :sup:`2`, so *W* = 145.75 um,
+
+which is rounded up to the 2.16 um macro grid. The frozen outline is
+146.88 x 293.76 um (43,147.5 um\ :sup:`2`, core 42,200.4 um\ :sup:`2`). The
+floorplan script sets it as fixed dimensions and the floorplan check fails on
+any other outline, so a later synthesis no longer sizes the die. Utilization
+is a reported figure of each run (46.3% at floorplan in R09).
 
 9.2 Macros and pins
 -------------------

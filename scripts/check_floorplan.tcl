@@ -34,6 +34,7 @@ set core_ux [um [$core xMax]]
 set site 0.054
 
 # ---------------------------------------------------------------- outline
+# The outline is frozen, so any other die fails here.
 set record [open $build_dir/floorplan.txt r]
 set figures [dict create]
 foreach line [split [read $record] \n] {
@@ -41,10 +42,9 @@ foreach line [split [read $record] \n] {
 }
 close $record
 set utilization [dict get $figures utilization]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 0.02}] \
-    "[format %.3f $utilization] at floorplan, target $target_utilization"
-verdict aspect_ratio [expr {abs($die_height / $die_width - $aspect_ratio) < 1e-3}] \
-    "die [format %.2f $die_width] x [format %.2f $die_height] um"
+puts "INFO utilization: [format %.4f $utilization] at floorplan"
+verdict outline [expr {abs($die_width - 146.88) < 1e-3 && abs($die_height - 293.76) < 1e-3}] \
+    "die [format %.2f $die_width] x [format %.2f $die_height] um, frozen at 146.88 x 293.76 um"
 verdict outline_record [expr {abs([dict get $figures die_width_um] - $die_width) < 0.01}] \
     "recorded die width [dict get $figures die_width_um] um"
 

@@ -87,3 +87,11 @@ max    = 960
 [[goal]]
 figure = "bench_word5_cycles"
 max    = 5199
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: 146.88 um wide and 293.76 um tall, from the 47%
+# starting utilization of the synthesized cells and the nine SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min    = 43140
+max    = 43155

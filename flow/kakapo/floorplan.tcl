@@ -10,8 +10,7 @@ proc snap_down {value step {origin 0}} { return [expr {$origin + floor(($value -
 proc snap_up   {value step {origin 0}} { return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}] }
 
 # ---------------------------------------------------------------- outline
-# The core holds the synthesized cells and the SRAMs at the target
-# utilization, and the die is exactly twice as tall as it is wide.
+# The die is frozen. Utilization is only reported.
 set cell_area  0.0
 set sram_area  0.0
 set cell_count 0
@@ -26,12 +25,7 @@ foreach inst [$db_block getInsts] {
     }
 }
 
-set core_needed [expr {($cell_area + $sram_area) / $target_utilization}]
-set margin      $core_margin
-set die_width   [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_needed))) / 4}]
-set die_width   [snap_up $die_width $outline_step]
-set die_height  [expr {$aspect_ratio * $die_width}]
-
+set margin  $core_margin
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$die_width - $margin}]
@@ -48,7 +42,6 @@ set record [open $build_dir/floorplan.txt w]
 puts $record [format "%-24s %12d"     synthesized_cells  $cell_count]
 puts $record [format "%-24s %12.1f"   cell_area_um2      $cell_area]
 puts $record [format "%-24s %12.1f"   sram_area_um2      $sram_area]
-puts $record [format "%-24s %12.3f"   target_utilization $target_utilization]
 puts $record [format "%-24s %12.2f"   die_width_um       $die_width]
 puts $record [format "%-24s %12.2f"   die_height_um      $die_height]
 puts $record [format "%-24s %12.1f"   core_area_um2      $core_area]

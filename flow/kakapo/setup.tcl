@@ -18,10 +18,11 @@ set sram_masters   {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- floorplan
-set target_utilization 0.47
-set aspect_ratio       2.0
+# The outline was fixed at RTL freeze from 47% utilization of the first
+# synthesis, so later netlists no longer size it.
+set die_width          146.88
+set die_height         293.76
 set core_margin        1.08
-set outline_step       2.16
 
 # The SRAM pins face the logic, so the halo on that side is a channel wide
 # enough for pin access and a few hold buffers at each input.
