@@ -163,6 +163,34 @@ commit-views: $(BUILD)/views/kakapo_ff.lib
 	@for file in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
 	@ls -l $(addprefix views/,$(HANDOFF_VIEWS))
 
+# ============================================================================
+# Hand-off set
+# ============================================================================
+# What chip integration takes, in one folder: GDS, abstract, timing views
+# and mean clock arrivals at SS, TT and FF, netlist, parasitics for each
+# corner, constraints for each mode and the pin order. ASAP7 has one set of
+# extraction rules, so the three parasitics files hold the same extraction.
+HANDOFF_DIR   ?= build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc/kakapo_$(mode).sdc)
+
+$(BUILD)/handoff_sdc/kakapo_%.sdc: $(BUILD)/final.odb flow/lib/handoff_sdc.tcl constraints/kakapo_%.sdc
+	@echo "hand-off constraints, mode $*: $(BLOCK)"
+	@HANDOFF_MODE=$* $(call lay_out,flow/lib/handoff_sdc.tcl,$(BUILD)/handoff_sdc_$*.log)
+
+.PHONY: handoff
+handoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib $(HANDOFF_SDC)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(BUILD)/final.gds $(HANDOFF_DIR)/kakapo.gds
+	@cp $(BUILD)/views/kakapo.v $(HANDOFF_DIR)/kakapo.v
+	@for file in kakapo.lef kakapo_pins.csv $(foreach corner,ss tt ff,kakapo_$(corner).lib kakapo_$(corner)_arrival.tcl); do \
+	    cp $(BUILD)/views/$$file $(HANDOFF_DIR)/$$file; \
+	done
+	@for corner in ss tt ff; do cp $(BUILD)/final.spef $(HANDOFF_DIR)/kakapo_$$corner.spef; done
+	@cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
 # Every level from a clean checkout: the block's layout and its sign-off,
 # then the stack's layout from the block's views and its sign-off, then the
 # project's own checks. A level that fails does not stop the others; the
