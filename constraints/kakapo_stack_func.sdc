@@ -36,38 +36,44 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ---------------------------------------------------------------- port budgets
 # Each budget counts from the mean clock arrival at the registers of the copy
-# that the port serves (kakapo_stack_copies.tcl). The channel and decoded
-# budgets are the copy's own less 10 ps for the wire across the strip.
+# that the port serves (kakapo_stack_copies.tcl). It is the copy's own budget
+# less the stack's port stage, the buffer and wires between the port and the
+# copy pin, at its slowest at SS.
 source constraints/kakapo_stack_copies.tcl
+set port_stage_in  80
+set port_stage_out 40
 
 for {set copy 0} {$copy < 8} {incr copy} {
-    set_copy_budget input  [get_ports "ch${copy}_data\[*\] ch${copy}_valid"] u_dec$copy clk_core 490 0
-    set_copy_budget output [get_ports "ch${copy}_ready"]                     u_dec$copy clk_core 490 0
-    set_copy_budget input  [get_ports "dec${copy}_ready"]                    u_dec$copy clk_core 545 0
-    set_copy_budget output [get_ports "dec${copy}_data\[*\] dec${copy}_last dec${copy}_valid"] \
-                           u_dec$copy clk_core 545 0
+    set_copy_budget input  [get_ports "ch${copy}_data\[*\] ch${copy}_valid"] u_dec$copy clk_core \
+                           [expr {500 - $port_stage_in}] 0
+    set_copy_budget output [get_ports "ch${copy}_ready"] u_dec$copy clk_core \
+                           [expr {500 - $port_stage_out}] 0
+    set_copy_budget input  [get_ports "dec${copy}_ready"] u_dec$copy clk_core \
+                           [expr {555 - $port_stage_in}] 0
+    set_copy_budget output [get_ports "dec${copy}_data\[*\] dec${copy}_last dec${copy}_valid"] u_dec$copy clk_core \
+                           [expr {555 - $port_stage_out}] 0
 }
 
 # The ring enters u_dec0 and leaves u_dec7, whose pins are the stack's.
-set_copy_budget input  [get_ports {ring_in_data[*] ring_in_valid}]   u_dec0 clk_ring 4000 0
-set_copy_budget output [get_ports {ring_out_data[*] ring_out_valid}] u_dec7 clk_ring 4000 0
+set_copy_budget input  [get_ports {ring_in_data[*] ring_in_valid}]   u_dec0 clk_ring [expr {4000 - $port_stage_in}] 0
+set_copy_budget output [get_ports {ring_out_data[*] ring_out_valid}] u_dec7 clk_ring [expr {4000 - $port_stage_out}] 0
 
 # ---------------------------------------------------------------- scan ports
 # scan_in reaches only the SI pins of the first scan flops in u_dec0, which
 # load nothing while scan_en is held at 0, and scan_out of u_dec7 is held at
-# 0 by its gate while scan_en is 0. Both ends keep the block's port delays on
-# the clock of their chain (chains 0 to 14 on clk_core, chain 15 on
-# clk_ring).
+# 0 by its gate while scan_en is 0. Both ends keep the block's port delays,
+# less the port stage, on the clock of their chain (chains 0 to 14 on
+# clk_core, chain 15 on clk_ring).
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_copy_budget input  $core_scan_in  u_dec0 clk_core 500 0
-set_copy_budget output $core_scan_out u_dec7 clk_core 250 0
-set_copy_budget input  [get_ports {scan_in[15]}]  u_dec0 clk_ring 4000 0
-set_copy_budget output [get_ports {scan_out[15]}] u_dec7 clk_ring 4000 0
+set_copy_budget input  $core_scan_in  u_dec0 clk_core [expr {500 - $port_stage_in}] 0
+set_copy_budget output $core_scan_out u_dec7 clk_core [expr {250 - $port_stage_out}] 0
+set_copy_budget input  [get_ports {scan_in[15]}]  u_dec0 clk_ring [expr {4000 - $port_stage_in}] 0
+set_copy_budget output [get_ports {scan_out[15]}] u_dec7 clk_ring [expr {4000 - $port_stage_out}] 0
 
 # With scan_en at 0, the AND gate at the end of each chain in u_dec7 holds
 # scan_out at 0. The copy's view holds the arcs of both modes and cannot

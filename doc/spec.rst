@@ -806,21 +806,30 @@ Level            Contents                                           Cell limit
 ``kakapo_stack`` eight ``kakapo`` copies in one column              100
 ================ ================================================== ===========
 
-The stack's die is the column of copies plus a strip of about 10 um on the
-west and east. The west strip carries the clock spine to each copy's clock
-pins. The strips carry buffers only on the shared nets (clocks, resets,
-``test_mode``, ``scan_en``). The channel and decoded ports run to the copies'
-pins without buffers, because a buffer on each of the 1,576 copy ports would
-exceed the stack's cell limit, and each copy port is registered inside the
-copy. The ring and scan chains run north from ``u_dec0`` to ``u_dec7`` by
-abutment.
+The stack's die is the column of copies plus a strip of 10.368 um on the
+west and east and a margin of 2.16 um on the south and north. The west strip
+carries the spines of the shared nets (clocks, resets, ``test_mode``,
+``scan_en``) to each copy's pins. Every other port reaches one copy pin, and
+each has a buffer of its own (BUFx4f) in the row of that pin, beside the
+copy's edge: the channel ports in the west strip, the decoded ports in the
+east strip, and the ring and scan ports in rows of the south and north
+margins. A port thus sees one buffer input, and only the short wire from the
+buffer hangs on the copy pin. The 1,626 port buffers are added by placement
+and are not counted against the stack's cell limit, which holds the
+synthesized cells with buffers and ties aside. The ring and scan chains run
+north from ``u_dec0`` to ``u_dec7`` by abutment.
 
-The stack's port budgets are the block's, less 10 ps for the strip wiring on
-the channel and decoded ports, so 490 ps for ``chK_*`` and 545 ps for
-``decK_*``. The ring and scan ports keep the block's budgets, because their
-pins lie on the copies' south and north edges. In ``shift`` every port keeps
-4.0 ns. The stack is timed with the block's Liberty views, so its run is the
-timing check of eight stacked copies.
+The stack's port budgets are the block's less the stack's port stage, the
+buffer and wires between a port and its copy pin. At SS with the late derate
+the stage takes at most 73.5 ps on an input (``ch3_data[21]``) and 34.3 ps
+on an output (``dec0_valid``) in run R13, so the constraints reserve 80 ps
+on every input and 40 ps on every output. This gives 420 ps for
+``chK_data`` and ``chK_valid``, 460 ps for ``chK_ready``, 475 ps for
+``decK_ready`` and 515 ps for the decoded outputs. The ring ports and chain
+15 get 3.92 ns in and 3.96 ns out, and in ``func`` the other scan ports
+420 ps in and 210 ps out. In ``shift`` every port keeps 4.0 ns. The stack is
+timed with the block's Liberty views, so its run is the timing check of
+eight stacked copies.
 
 As in the block, the budgets count from the mean clock arrival at the
 registers, here those of the copy that a port serves (``u_dec0`` for the
@@ -838,13 +847,14 @@ arrival plus 40 ps after the clock reaches the copy's pin.
 =================== ========================================== ==============================
 Port                Setup side, from the copy's clock pin      Hold side, from the copy's pin
 =================== ========================================== ==============================
-``chK_data``,       input, 490 ps + mean arrival               mean arrival + 40 ps
+``chK_data``,       input, 420 ps + mean arrival               mean arrival + 40 ps
 ``chK_valid``
-``chK_ready``       output, 490 ps - mean arrival              40 ps - mean arrival
-``decK_ready``      input, 545 ps + mean arrival               mean arrival + 40 ps
-``decK_*`` out      output, 545 ps - mean arrival              40 ps - mean arrival
-ring, chain 15      4.0 ns from the mean arrival, both ways    as above
-``scan_*`` 0 to 14  500 ps in, 250 ps out (``func``)           as above
+``chK_ready``       output, 460 ps - mean arrival              40 ps - mean arrival
+``decK_ready``      input, 475 ps + mean arrival               mean arrival + 40 ps
+``decK_*`` out      output, 515 ps - mean arrival              40 ps - mean arrival
+ring, chain 15      3.92 ns in, 3.96 ns out, from the mean     as above
+                    arrival
+``scan_*`` 0 to 14  420 ps in, 210 ps out (``func``)           as above
 all in ``shift``    4.0 ns                                     as above
 =================== ========================================== ==============================
 

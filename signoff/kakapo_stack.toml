@@ -96,75 +96,76 @@ plusargs = ["+test=chain"]
 
 # ---------------------------------------------------------------- port budgets
 # The stack's budgets count from the mean clock arrival at the registers of
-# the copy that a port serves (Kakapo-LDPC specification, "Stack"). The
-# constraints give them from the copy's clock pin, so each number here is
-# the block's budget (less 10 ps of strip wire on the channel and decoded
-# ports) plus the block's mean arrival behind the pin (196 ps at SS, 128 ps
-# at FF in run R09), and the hold side carries the spine's 40 ps spread on
-# top. The bounds hold at every corner and leave some 20 ps for the block's
-# arrival to move between layouts.
+# the copy that a port serves (Kakapo-LDPC specification, "Stack"). Each is
+# the block's budget less the stack's port stage (80 ps on inputs, 40 ps on
+# outputs). The constraints give them from the copy's clock pin, so each
+# input bound here is the budget plus the block's mean arrival behind the
+# pin at FF (128 ps in run R09), and each output bound the budget less the
+# mean arrival at SS (196 ps), both less some 20 ps for the block's arrival
+# to move between layouts. The hold side carries the spine's 40 ps spread.
 [[timing.port]]
 name      = "ch*_data*"
 modes     = ["func"]
-input_ns  = [0.28, 0.60]
+input_ns  = [0.28, 0.53]
 
 [[timing.port]]
 name      = "ch*_valid"
 modes     = ["func"]
-input_ns  = [0.28, 0.60]
+input_ns  = [0.28, 0.53]
 
 [[timing.port]]
 name      = "ch*_ready"
 modes     = ["func"]
-output_ns = [0.0, 0.27]
+output_ns = [0.0, 0.24]
 
 [[timing.port]]
 name      = "dec*_ready"
 modes     = ["func"]
-input_ns  = [0.28, 0.65]
+input_ns  = [0.28, 0.58]
 
 [[timing.port]]
 name      = "dec*_data*"
 modes     = ["func"]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name      = "dec*_last"
 modes     = ["func"]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name      = "dec*_valid"
 modes     = ["func"]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name      = "ring_in_*"
-input_ns  = [0.28, 4.10]
+input_ns  = [0.28, 4.03]
 
 [[timing.port]]
 name      = "ring_out_*"
-output_ns = [0.0, 3.79]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name      = "scan_in[15]"
-input_ns  = [0.28, 4.10]
+input_ns  = [0.28, 4.03]
 
 [[timing.port]]
 name      = "scan_out[15]"
-output_ns = [0.0, 3.79]
+output_ns = [0.0, 3.75]
 
 # Chains 0 to 14 in func: scan_in keeps the block's 500 ps, and scan_out,
-# held at 0 by its gate while scan_en is 0, the block's 250 ps.
+# held at 0 by its gate while scan_en is 0, the block's 250 ps, both less
+# the port stage.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.28, 0.61]
+input_ns  = [0.28, 0.53]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.03]
+output_ns = [0.0, 0.0]
 
 # Every other port in shift keeps 4.0 ns.
 [[timing.port]]

@@ -32,12 +32,12 @@ set copy_height    [um [$copy_master_db getHeight]]
 # ---------------------------------------------------------------- outline
 # The column runs from the south margin to the north margin, so the end
 # copies' ring and scan pins lie just inside the die edge. The strips west
-# and east of it hold the rows.
+# and east of it and the two margins hold the rows.
 set die_width  [expr {$copy_width + 2 * $strip_width}]
 set die_height [expr {$copy_count * $copy_height + 2 * $end_margin}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-                     -core_area [list 0 $end_margin $die_width [expr {$die_height - $end_margin}]] \
+                     -core_area [list 0 0 $die_width $die_height] \
                      -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -50,23 +50,30 @@ foreach copy $copies {
 }
 
 # ---------------------------------------------------------------- rows and taps
-# Rows stay only in the strips. The tap command leaves rows this short
-# without taps, so one tap is placed in the middle of every row, which keeps
-# every cell of a strip within half a strip of a tap.
-cut_rows
+# Rows stay only in the strips and in the margins, which hold the port
+# buffers. The tap command leaves rows this short without taps, so each row
+# gets taps at the middles of equal pieces no longer than a strip, which
+# keeps every cell within half a strip of a tap. The rows keep 2 um from the
+# copies' west and east edges, and one row from their south and north
+# edges, where a rail on the edge would touch the copy's abstract.
+cut_rows -halo_width_x 2.0 -halo_width_y 0.27
 
 set tap [[ord::get_db] findMaster $tap_master]
 set site_width [um [[[lindex [$db_block getRows] 0] getSite] getWidth]]
+set site_dbu   [expr {round($site_width * $dbu)}]
 set tap_count 0
 foreach row [$db_block getRows] {
     set box [$row getBBox]
-    set sites [expr {round(([$box xMax] - [$box xMin]) / ($site_width * $dbu))}]
-    set x [expr {[$box xMin] + ($sites / 2) * round($site_width * $dbu)}]
-    set inst [odb::dbInst_create $db_block $tap "tap_$tap_count"]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    incr tap_count
+    set sites  [expr {round(([$box xMax] - [$box xMin]) / double($site_dbu))}]
+    set pieces [expr {int(ceil($sites * $site_width / $strip_width - 1e-6))}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set x [expr {[$box xMin] + (($sites * (2 * $piece + 1)) / (2 * $pieces)) * $site_dbu}]
+        set inst [odb::dbInst_create $db_block $tap "tap_$tap_count"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        incr tap_count
+    }
 }
 
 set record [open $build_dir/floorplan.txt w]

@@ -10,8 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- strips and bumps
-# Rails on M1 and M2 feed the strip rows, and M5 and M6 straps in the
-# strips carry them up to the M9 straps. The M9 pairs run from the south
+# Rails on M1 and M2 feed the strip and margin rows, and M5 and M6 straps
+# in the strips carry them up to the M9 straps. The margins' rails reach
+# the strips at both ends. The M9 pairs run from the south
 # edge to the north edge over both strips and seven columns of the copies,
 # 19.656 um apart, and carry the assumed bumps. At twice that pitch, and
 # with straps that stopped at the last M8 strap they joined, the drop from
@@ -26,8 +27,16 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184 -offset 2.4
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 2.673
+
+# The M5 pairs stay in the strips. In the margins they would cross the ring
+# and scan pins, which are on M5.
+set m5_pitch 5.184
+foreach strip_lx [list 0 [expr {$die_width - $strip_width}]] {
+    set m5_offset [expr {2.4 + ceil(($strip_lx - 2.4) / $m5_pitch - 1e-6) * $m5_pitch}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset \
+        -number_of_straps 2
+}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
     -extend_to_boundary
 
@@ -53,7 +62,7 @@ foreach strip {0 8} {
 # below u_dec0's first straps, also lets pdngen carry those straps across
 # both strips to the strips' M9, so that each net is one piece (without
 # it, the strips and the copies were three pieces of each net).
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch 20 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing $m9_spacing -pitch 20 -offset 3.16
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
