@@ -422,7 +422,7 @@ check-clock-slew:
 # no prerequisites, so that a stack target never starts the block's flow.
 
 .PHONY: stack-synth stack-floorplan stack-place stack-clock stack-route stack-finish stack-gds \
-        stack-power-sources stack-signoff
+        stack-power-sources stack-signoff stack-early stack-port-stage
 
 STACK_STAMPS := $(STACK_BUILD)/stamps
 STACK_VIEWS  := build/kakapo/views
@@ -516,6 +516,24 @@ $(STACK_BUILD)/final.gds: $(STACK_BUILD)/final.odb flow/lib/gds.py
 # The assumed bumps stand on the M9 straps of the final DEF.
 stack-power-sources: $(STACK_BUILD)/final.odb flow/kakapo_stack/bumps.py
 	@python3 flow/kakapo_stack/bumps.py $(STACK_BUILD)/final.def signoff/kakapo_stack_power.toml
+
+# The slowest stage from each group of stack ports to its copy pins, from
+# which the stack's port budgets are derived (Kakapo-LDPC specification,
+# "Stack").
+stack-port-stage: $(STACK_BUILD)/final.odb scripts/stack_port_stage.tcl
+	@$(call stack_lay_out,scripts/stack_port_stage.tcl,$(STACK_BUILD)/port_stage.log)
+	@grep '^stage' $(STACK_BUILD)/port_stage.log
+
+# The stack's early sign-off on its synthesized netlist, as CI runs it. In
+# a clean checkout the committed views stand in for the block's build,
+# which they equal (the block's rebuilt check).
+STACK_EARLY_OUT ?= build/signoff_stack_early
+
+stack-early:
+	@mkdir -p $(STACK_VIEWS)
+	@for file in $(HANDOFF_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp views/$$file $(STACK_VIEWS)/$$file; done
+	@$(MAKE) --no-print-directory $(STACK_BUILD)/synth.v STACK_COPY="$(filter-out build/kakapo/final.gds,$(STACK_COPY))"
+	signoff run signoff/kakapo_stack.toml --early $(STACK_BUILD)/synth.v --out $(STACK_EARLY_OUT)
 
 stack-signoff: $(STACK_BUILD)/final.gds
 	signoff run signoff/kakapo_stack.toml --out build/signoff_stack

@@ -32,8 +32,8 @@ step() {
 # reference model and vectors
 step model python3 -m pytest -q -p no:cacheprovider tests
 
-# sign-off groups that need only the sources
-step signoff_bench signoff run signoff/kakapo.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
+# sign-off groups that need only the sources, coverage since RTL freeze
+step signoff_bench signoff run signoff/kakapo.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_bench
 
 # synthesis through scan stitching, with the flow's own stops
 step flow make place-ci
@@ -46,6 +46,9 @@ step signoff_early signoff run signoff/kakapo.toml --early build/kakapo/3_scan_c
 
 # floorplan and scan targets
 step floorplan make check-floorplan
+
+# the stack's constraints on its synthesized netlist, from the committed views
+step signoff_stack_early make stack-early STACK_EARLY_OUT=build/ci/signoff_stack_early
 
 echo
 if [ "$failed" -ne 0 ]; then
