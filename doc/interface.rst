@@ -27,8 +27,9 @@ registers, and it is the reference for the testbench.
 ========
 
 The block's ports are listed below. Each input goes straight to a flop, and
-each output comes from a flop or, on the ring and scan outputs, from a
-negative-level lockup latch. The reset value is reached by the fourth rising
+each output comes from a flop or, on the ring outputs, from a
+negative-level lockup latch. Each scan output comes from its chain's lockup
+latch through an AND gate with ``scan_en``. The reset value is reached by the fourth rising
 edge of the port's clock after its domain's reset pin falls (section 8.2).
 
 ============== === ===== ========= ====== =====================================================
@@ -41,7 +42,7 @@ rst_ring_n     in  1     async     n/a    Ring reset, active low, at least 40 ns
 test_mode      in  1     static    n/a    1 in scan test, where the reset pins bypass their synchronizers
 scan_en        in  1     both      n/a    Scan shift enable, also the test enable of every clock gate
 scan_in        in  16    per chain n/a    Scan chain inputs, chains 0 to 14 on ``clk_core``, 15 on ``clk_ring``
-scan_out       out 16    per chain n/a    Scan chain outputs, falling-edge launch, tied to 0 before scan insertion
+scan_out       out 16    per chain n/a    Scan chain outputs, falling-edge launch, 0 while ``scan_en`` is 0      
 ch_data        in  128   core      n/a    Channel values of one beat (section 3.1)
 ch_valid       in  1     core      n/a    Channel beat valid
 ch_ready       out 1     core      0      Block accepts a channel beat (section 3.2)
@@ -187,8 +188,9 @@ hop          Action of the copy
 31           a REG_READ is taken as hop 0
 ============ ============================================================
 
-A packet with hop *k* below 31 thus reaches copy *k*. A hop count larger than
-the number of copies leaves the chain with the remainder. NOP, READ_REPLY and
+A packet with hop *k* below 31 thus reaches copy *k*, counted from 0. A hop
+count equal to or larger than the number of copies leaves the chain with
+that number taken off. NOP, READ_REPLY and
 the reserved commands are forwarded unchanged and not consumed. Their hop
 field is not decremented.
 

@@ -574,35 +574,41 @@ is a reported figure of each run (46.3% at floorplan in R09).
 
 The macros stand in two columns along the east and west edges, abutted within
 a column, with a 2 um standard-cell keep-out around each column. The ASAP7
-fakeram pins lie on the macro's west side in orientation ``R0``. The placement
-is listed below.
+fakeram pins lie on the macro's west side in orientation ``R0``. Each column
+is split into a group that stacks from the core's south edge and one that
+stacks from its north edge, as listed below (run R09).
 
-====== =============================================== ======== ============ =========
-Column Macros, south to north                          Height   Orientation  Pins face
-====== =============================================== ======== ============ =========
-east   u_ram_sum0, u_ram_sum1, u_ram_sum2, u_ram_ch    224.4 um R0 (N)       west
-west   u_ram_esa, u_ram_esb, u_ram_cns (from south)    126.0 um MY (FN)      east
-west   u_ram_snp, u_ram_map (from north)               88.8 um  MY (FN)      east
-====== =============================================== ======== ============ =========
+====== ==================================== =========== ============ =========
+Column Macros, from the core edge inward    y span      Orientation  Pins face
+====== ==================================== =========== ============ =========
+east   u_ram_sum0, u_ram_sum1 (south)       2 to 96 um  R0 (N)       west
+east   u_ram_ch, u_ram_sum2 (north)         160 to 292  R0 (N)       west
+west   u_ram_map, u_ram_esa (south)         2 to 92 um  MY (FN)      east
+west   u_ram_snp, u_ram_cns, u_ram_esb      164 to 293  MY (FN)      east
+       (north)
+====== ==================================== =========== ============ =========
 
 The east column holds the variable-order memories that are read in each
 decode cycle. The west column holds the check-order memories, the snapshot and
-the map, split so that a free section of 65 um stays open at mid-height. The
-snapshot (at most one word a cycle) and the map (one read a round) carry little
-traffic, so their buses, like the channel input bus, may cross the die with a
-register at each end. The two shifters and the bank select sit between the
-east column and the slice array. The slice array, lane *m* beside check-node
-unit *m*, fills the middle along the height, with the map copies among their
-lane groups.
+the map. The split leaves a free section at mid-height of each column, 72 um
+on the west and 63 um on the east, for the port pins. The snapshot (at most
+one word a cycle) and the map (one read a round) carry little traffic, so
+their buses, like the channel input bus, may cross the die with a register
+at each end. The two shifters and the bank select sit between the east
+column and the slice array. The slice array, lane *m* beside check-node unit
+*m*, fills the middle along the height, with the map copies among their lane
+groups.
 
-The pins use the edge sections that the columns leave free, as listed below.
+The pins use the edge sections that the columns leave free, as listed below
+(pin centres of the committed pin order).
 
 ====== =============================================================== ==========================
 Edge   Pins                                                            Section
 ====== =============================================================== ==========================
-west   clocks, resets, ``test_mode``, ``scan_en``, ``ch_*`` (136)      free section, 126 to 191 um
-east   ``dec_*`` (67)                                                  north of the column, 224 to 280 um
-south  ``ring_in_*``, ``scan_in`` (25)                                 between the columns
+west   ``ch_*`` (130), then clocks, resets, ``test_mode``, ``scan_en`` west gap, 93 to 150 um
+east   ``dec_*`` (67)                                                  east gap, 103 to 154 um
+south  ``ring_in_*``, ``scan_in`` (25)                                 between the columns, x 41
+                                                                       to 106 um
 north  ``ring_out_*``, ``scan_out`` (25)                               same x offsets as the south
 ====== =============================================================== ==========================
 
@@ -621,7 +627,8 @@ chip's M8 and M9 straps lie above. The static IR-drop limit of 3% per rail is
 split as 1% in the block and 2% in the stack's M8 and M9.
 
 The chip's M8 straps are assumed horizontal, one VDD and one VSS strap every
-40 um, aligned to the block outline, which gives seven pairs over 280 um. The
+40 um, aligned to the block outline, which gives eight VDD and seven VSS
+straps over the 293.76 um height. The
 block's IR run is fed only at the M7 points under those straps, so its 1%
 includes the lateral drop in the block's M7 and M5. The stack's run feeds its M9 at
 assumed bump points. The macros are taken at 3 mW each for the 256x128 and
@@ -777,7 +784,8 @@ bit planes = 160 words, and each edge-sign bank 8 x 27 = 216 words. The map
 SRAM holds 64 rows, of which rounds read at most 16.
 
 The east column is 3 x 46.8 + 84.0 = 224.4 um tall and the west column 3 x
-42.0 + 42.0 + 46.8 = 214.8 um, so both fit the 280 um height. The widest macro
+42.0 + 42.0 + 46.8 = 214.8 um, so both fit the planned 280 um height and the
+frozen 293.76 um. The widest macro
 is 33.25 um, which leaves about 70 um between the keep-outs for the slice
 array and shifters.
 

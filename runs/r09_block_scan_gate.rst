@@ -42,7 +42,7 @@ Figure                                R06            R09
 setup slack, SS, func                 +176.4 ps      +189.1 ps
 hold slack, worst (FF)                +13.1 ps       +13.1 ps
 clock latency, SS (mean)              227 ps         227 ps
-clock skew at port registers          27 ps          23 ps
+clock skew, all registers             27 ps          23 ps
 clock slew at TT                      29.9 ps        28.9 ps
 IR drop, VDD                          0.71%          0.71%
 power, workload at TT                 73.1 mW        72.9 mW

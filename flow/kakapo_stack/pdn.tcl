@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 19.656 um apart, and carry the assumed bumps. At twice that pitch, and
 # with straps that stopped at the last M8 strap they joined, the drop from
 # the bumps to the copies' M7 pins was 3.4% (VDD) and 6.6% (VSS) against
-# the stack's 2% (run R10, the project's own check).
+# the stack's 2% (the project's own check on the grid of run R08).
 set m9_width   1.6
 set m9_spacing 2.0
 set m9_pitch   [expr {($die_width - $strip_width) / 8}]

@@ -21,11 +21,10 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# No repair runs here. The port budgets count from the ideal clock, because
-# a stack has no register of its own to measure, so the spine's whole
-# latency falls on the hold of every copy input. Padding those would take
-# thousands of buffers against the 100-cell limit, and repair_design buffers
-# the copies' own outputs into the ports, about a hundred more.
+# No repair runs here. The port budgets count from each copy's clock pin
+# plus the block's mean arrival behind it, so the spine's latency falls on
+# neither side of them, and the port buffers of the placement stage already
+# drive every copy pin and port.
 
 estimate_parasitics -placement
 write_stack_report clock_timing
