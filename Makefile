@@ -204,8 +204,11 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-block: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
-	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK)
+	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK) $(SIGNOFF_FLAGS)
 
 # The drawn picture is reduced to a palette to keep the committed file small.
 doc/layout_placed.png: $(BUILD)/4_place.odb flow/lib/picture.tcl
@@ -536,4 +539,4 @@ stack-early:
 	signoff run signoff/kakapo_stack.toml --early $(STACK_BUILD)/synth.v --out $(STACK_EARLY_OUT)
 
 stack-signoff: $(STACK_BUILD)/final.gds
-	signoff run signoff/kakapo_stack.toml --out build/signoff_stack
+	signoff run signoff/kakapo_stack.toml --out build/signoff_stack $(SIGNOFF_FLAGS)
