@@ -75,10 +75,30 @@ foreach arc $arcs {
 # edge. A clock-to-output delay counts from its launching edge, the falling
 # one for the outputs behind the lockup and ring latches. Each kind is taken
 # on the paths that its arc stands for: setup and hold on paths launched
-# by the arc's clock at the port that end at a register of that clock,
+# by the arc's clock at the port that end at a register or clock-gate
+# enable of that clock,
 # clock-to-output on paths that start at a register of the arc's clock. The
 # path from scan_en through the gate to scan_out is a combinational arc of
 # the view, which is not compared here.
+# The clock gates' enable checks belong to the arcs as well: a gate is
+# clocked ahead of the registers, so its enable can set a view's setup or
+# hold arc. The endpoints of each clock are its registers' data pins and the
+# enable pins of the gates on it.
+set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gate_cells] == 0} { error "check_views: no clock gate found" }
+array set endpoints {}
+foreach clock [all_clocks] {
+    set endpoints([get_name $clock]) [all_registers -clock $clock -data_pins]
+}
+foreach gate $gate_cells {
+    set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock"]
+    foreach clock [get_property $clock_pin clocks] {
+        foreach enable [get_pins -of_objects $gate -filter "direction == input && !is_clock"] {
+            lappend endpoints([get_name $clock]) $enable
+        }
+    }
+}
+
 proc worst_end {options} {
     set ends [find_timing_paths {*}$options -group_path_count 1 -endpoint_path_count 1]
     set worst ""
@@ -99,14 +119,14 @@ foreach arc $arcs {
         switch -glob -- $kind {
             setup {
                 set end [worst_end [list -from [get_clocks $clock] -${transition}_through [get_ports $port] \
-                                         -to [all_registers -clock $clock -data_pins] -path_delay max]]
+                                         -to $endpoints($clock) -path_delay max]]
                 if {$end ne ""} {
                     set value [expr {[get_property $end arrival] - [get_property $end required] + $period}]
                 }
             }
             hold {
                 set end [worst_end [list -from [get_clocks $clock] -${transition}_through [get_ports $port] \
-                                         -to [all_registers -clock $clock -data_pins] -path_delay min]]
+                                         -to $endpoints($clock) -path_delay min]]
                 if {$end ne ""} {
                     set value [expr {[get_property $end required] - [get_property $end arrival]}]
                 }
