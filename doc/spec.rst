@@ -574,24 +574,30 @@ is a reported figure of each run (46.3% at floorplan in R09).
 
 The macros stand in two columns along the east and west edges, abutted within
 a column, with a 2 um standard-cell keep-out around each column. The ASAP7
-fakeram pins lie on the macro's west side in orientation ``R0``. Each column
-is split into a group that stacks from the core's south edge and one that
-stacks from its north edge, as listed below (run R09).
+fakeram pins lie on the macro's west side in orientation ``R0``. The east
+column stacks from the core's south edge. The west column is split into a
+group that stacks from the south edge and one that stacks from the north
+edge, as listed below (run R15).
 
 ====== ==================================== =========== ============ =========
 Column Macros, from the core edge inward    y span      Orientation  Pins face
 ====== ==================================== =========== ============ =========
-east   u_ram_sum0, u_ram_sum1 (south)       2 to 96 um  R0 (N)       west
-east   u_ram_ch, u_ram_sum2 (north)         160 to 292  R0 (N)       west
+east   u_ram_sum0, u_ram_sum1, u_ram_sum2,  2 to 229 um R0 (N)       west
+       u_ram_ch (south)
 west   u_ram_map, u_ram_esa (south)         2 to 92 um  MY (FN)      east
 west   u_ram_snp, u_ram_cns, u_ram_esb      164 to 293  MY (FN)      east
        (north)
 ====== ==================================== =========== ============ =========
 
 The east column holds the variable-order memories that are read in each
-decode cycle. The west column holds the check-order memories, the snapshot and
-the map. The split leaves a free section at mid-height of each column, 72 um
-on the west and 63 um on the east, for the port pins. The snapshot (at most
+decode cycle. The three sum banks share their read and write buses bit for
+bit, so they abut. With the east column split at mid-height as well, about
+350 of those nets crossed the gap, and global routing ended with 44 tracks
+of overflow in a belt west of the column (run R09). Abutted, it ends with 9
+(run R15). The west column holds the check-order
+memories, the snapshot and the map. Its split leaves a free section of 72 um
+at mid-height for the channel and control pins, and the decoded pins use the
+63 um north of the east column. The snapshot (at most
 one word a cycle) and the map (one read a round) carry little traffic, so
 their buses, like the channel input bus, may cross the die with a register
 at each end. The two shifters and the bank select sit between the east
@@ -606,7 +612,8 @@ The pins use the edge sections that the columns leave free, as listed below
 Edge   Pins                                                            Section
 ====== =============================================================== ==========================
 west   ``ch_*`` (130), then clocks, resets, ``test_mode``, ``scan_en`` west gap, 93 to 150 um
-east   ``dec_*`` (67)                                                  east gap, 103 to 154 um
+east   ``dec_*`` (67)                                                  north of the column, 235 to
+                                                                       286 um
 south  ``ring_in_*``, ``scan_in`` (25)                                 between the columns, x 41
                                                                        to 106 um
 north  ``ring_out_*``, ``scan_out`` (25)                               same x offsets as the south

@@ -95,11 +95,13 @@ proc place_column {side orientation from names} {
 }
 
 # The variable-order memories read in every decode cycle form the east
-# column with their pins facing west. Check-order memories, the snapshot and
-# the map form the west column, mirrored to face east. Each column opens at
-# mid-height for the port pins.
-place_column east R0 bottom {u_ram_sum0 u_ram_sum1}
-place_column east R0 top    {u_ram_ch u_ram_sum2}
+# column with their pins facing west, abutted from the south so that the
+# three sum banks, which share their read and write buses bit for bit, lie
+# next to each other. The decoded pins use the section north of them.
+# Check-order memories, the snapshot and the map form the west column,
+# mirrored to face east, which opens at mid-height for the control and
+# channel pins.
+place_column east R0 bottom {u_ram_sum0 u_ram_sum1 u_ram_sum2 u_ram_ch}
 place_column west MY bottom {u_ram_map u_ram_esa}
 place_column west MY top    {u_ram_snp u_ram_cns u_ram_esb}
 
@@ -108,26 +110,26 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
         -halo_width_x $sram_pin_channel -halo_width_y $sram_halo
 
 # ---------------------------------------------------------------- pins
-# The gap in a column runs from the top of its lower group to the bottom of
-# its upper group, less the halo.
+# The gap of a column is its longest free section along the core edge,
+# less the halo.
 proc column_gap {side} {
-    set low  $::core_ly
-    set high $::core_uy
-    set middle [expr {$::die_height / 2}]
+    set spans {}
     foreach inst [$::db_block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         set x_middle [um [expr {([$box xMin] + [$box xMax]) / 2}]]
         if {($side eq "west") != ($x_middle < $::die_width / 2)} continue
-        set y_low  [um [$box yMin]]
-        set y_high [um [$box yMax]]
-        if {($y_low + $y_high) / 2 < $middle} {
-            set low [expr {max($low, $y_high)}]
-        } else {
-            set high [expr {min($high, $y_low)}]
-        }
+        lappend spans [list [um [$box yMin]] [um [$box yMax]]]
     }
-    return [list [expr {$low + $::sram_halo}] [expr {$high - $::sram_halo}]]
+    set low  $::core_ly
+    set best {0 0}
+    foreach span [concat [lsort -real -index 0 $spans] [list [list $::core_uy $::core_uy]]] {
+        lassign $span y_low y_high
+        if {$y_low - $low > [lindex $best 1] - [lindex $best 0]} { set best [list $low $y_low] }
+        set low [expr {max($low, $y_high)}]
+    }
+    lassign $best gap_low gap_high
+    return [list [expr {$gap_low + $::sram_halo}] [expr {$gap_high - $::sram_halo}]]
 }
 
 # Innermost x of the SRAM columns, for the north and south pins.
