@@ -852,8 +852,8 @@ ring, ``scan_in`` and the shared inputs, ``u_dec7`` for ``ring_out_*`` and
 ``scan_out``). The stack has no register of its own, and a copy's registers
 sit behind its Liberty view, so the constraints count from the copy's clock
 pin and add the block's mean arrival behind it, which the block's layout
-run writes beside its views for each corner (196.3 ps for ``clk_core`` and
-184.6 ps for ``clk_ring`` at SS in run R09). The spine's derates (5% each
+run writes beside its views for each corner (196.4 ps for ``clk_core`` and
+164.2 ps for ``clk_ring`` at SS in run R15). The spine's derates (5% each
 way on about 400 ps at SS) put the pin's early arrival about 40 ps before
 its late one, and an external register sees both, so the hold side of each
 budget carries 40 ps more: an input stays stable for the block's mean

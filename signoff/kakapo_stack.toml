@@ -100,9 +100,10 @@ plusargs = ["+test=chain"]
 # the block's budget less the stack's port stage (80 ps on inputs, 40 ps on
 # outputs). The constraints give them from the copy's clock pin, so each
 # input bound here is the budget plus the block's mean arrival behind the
-# pin at FF (128 ps in run R09), and each output bound the budget less the
-# mean arrival at SS (196 ps), both less some 20 ps for the block's arrival
-# to move between layouts. The hold side carries the spine's 40 ps spread.
+# pin at FF (clk_core 129.7 ps, clk_ring 110.9 ps in run R15), and each
+# output bound the budget less the mean arrival at SS (196.4 and 164.2 ps),
+# both less some 20 ps for the block's arrival to move between layouts. The
+# hold side carries the spine's 40 ps spread.
 [[timing.port]]
 name      = "ch*_data*"
 modes     = ["func"]
@@ -140,7 +141,7 @@ output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name      = "ring_in_*"
-input_ns  = [0.28, 4.03]
+input_ns  = [0.28, 4.01]
 
 [[timing.port]]
 name      = "ring_out_*"
@@ -148,7 +149,7 @@ output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name      = "scan_in[15]"
-input_ns  = [0.28, 4.03]
+input_ns  = [0.28, 4.01]
 
 [[timing.port]]
 name      = "scan_out[15]"
