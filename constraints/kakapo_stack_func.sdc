@@ -41,7 +41,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # copy pin, at its slowest at SS.
 source constraints/kakapo_stack_copies.tcl
 set port_stage_in  80
-set port_stage_out 40
+set port_stage_out 50
 
 for {set copy 0} {$copy < 8} {incr copy} {
     set_copy_budget input  [get_ports "ch${copy}_data\[*\] ch${copy}_valid"] u_dec$copy clk_core \

@@ -836,13 +836,13 @@ north from ``u_dec0`` to ``u_dec7`` by abutment.
 
 The stack's port budgets are the block's less the stack's port stage, the
 buffer and wires between a port and its copy pin. At SS with the late derate
-the stage takes at most 73.5 ps on an input (``ch3_data[21]``) and 34.3 ps
-on an output (``dec0_valid``) in run R13, so the constraints reserve 80 ps
-on every input and 40 ps on every output. This gives 420 ps for
-``chK_data`` and ``chK_valid``, 460 ps for ``chK_ready``, 475 ps for
-``decK_ready`` and 515 ps for the decoded outputs. The ring ports and chain
-15 get 3.92 ns in and 3.96 ns out, and in ``func`` the other scan ports
-420 ps in and 210 ps out. In ``shift`` every port keeps 4.0 ns. The stack is
+the stage takes at most 73.5 ps on an input (``ch7_data[63]``) and 40.0 ps
+on an output (``dec0_data[8]``) in run R15 (``make stack-port-stage``), so the
+constraints reserve 80 ps on every input and 50 ps on every output. This
+gives 420 ps for ``chK_data`` and ``chK_valid``, 450 ps for ``chK_ready``,
+475 ps for ``decK_ready`` and 505 ps for the decoded outputs. The ring ports
+and chain 15 get 3.92 ns in and 3.95 ns out, and in ``func`` the other scan
+ports 420 ps in and 200 ps out. In ``shift`` every port keeps 4.0 ns. The stack is
 timed with the block's Liberty views, so its run is the timing check of
 eight stacked copies.
 
@@ -864,12 +864,12 @@ Port                Setup side, from the copy's clock pin      Hold side, from t
 =================== ========================================== ==============================
 ``chK_data``,       input, 420 ps + mean arrival               mean arrival + 40 ps
 ``chK_valid``
-``chK_ready``       output, 460 ps - mean arrival              40 ps - mean arrival
+``chK_ready``       output, 450 ps - mean arrival              40 ps - mean arrival
 ``decK_ready``      input, 475 ps + mean arrival               mean arrival + 40 ps
-``decK_*`` out      output, 515 ps - mean arrival              40 ps - mean arrival
-ring, chain 15      3.92 ns in, 3.96 ns out, from the mean     as above
+``decK_*`` out      output, 505 ps - mean arrival              40 ps - mean arrival
+ring, chain 15      3.92 ns in, 3.95 ns out, from the mean     as above
                     arrival
-``scan_*`` 0 to 14  420 ps in, 210 ps out (``func``)           as above
+``scan_*`` 0 to 14  420 ps in, 200 ps out (``func``)           as above
 all in ``shift``    4.0 ns                                     as above
 =================== ========================================== ==============================
 

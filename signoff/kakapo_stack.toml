@@ -97,7 +97,7 @@ plusargs = ["+test=chain"]
 # ---------------------------------------------------------------- port budgets
 # The stack's budgets count from the mean clock arrival at the registers of
 # the copy that a port serves (Kakapo-LDPC specification, "Stack"). Each is
-# the block's budget less the stack's port stage (80 ps on inputs, 40 ps on
+# the block's budget less the stack's port stage (80 ps on inputs, 50 ps on
 # outputs). The constraints give them from the copy's clock pin, so each
 # input bound here is the budget plus the block's mean arrival behind the
 # pin at FF (clk_core 129.7 ps, clk_ring 110.9 ps in run R15), and each
@@ -127,17 +127,17 @@ input_ns  = [0.28, 0.58]
 [[timing.port]]
 name      = "dec*_data*"
 modes     = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.29]
 
 [[timing.port]]
 name      = "dec*_last"
 modes     = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.29]
 
 [[timing.port]]
 name      = "dec*_valid"
 modes     = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.29]
 
 [[timing.port]]
 name      = "ring_in_*"
