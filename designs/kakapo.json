@@ -78,6 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=diversity",
+      "+test=burst",
       "+test=ring",
       "+test=backpressure",
       "+test=reset_core",

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -54,6 +54,19 @@ _LIMIT_MAPS = ["plain", "halved", "channel_heavy", "never_zero"]
 LIMITS_ROUNDS = round_table(
     [_round("plain", limit=0, restart=1, strength=3)]
     + [_round(_LIMIT_MAPS[r % 4], limit=1, restart=r % 2, strength=r % 4) for r in range(1, 16)])
+
+BURST_ROUNDS = round_table([
+    _round("plain", limit=3),
+    _round("channel_heavy", limit=2, restart=1, strength=3, last=1),
+])
+
+# round 1 restarts from the channel values with a strength in its row, which
+# a snapshot restart would use
+RESTART_ROUNDS = round_table([
+    _round("plain", limit=3),
+    _round("halved", limit=5, restart=0, strength=3),
+    _round("channel_heavy", limit=5, restart=1, strength=2, last=1),
+])
 
 
 # ----------------------------------------------------------------------------
@@ -168,11 +181,119 @@ def idle_words():
     return [find(source, WORKLOAD_ROUNDS, LIGHT, converged_at(0, 2), "light, 2 iterations")]
 
 
+# ----------------------------------------------------------------------------
+# Restart case
+# ----------------------------------------------------------------------------
+
+def other_restart(rounds, round_index):
+    rows = list(rounds)
+    rows[round_index] = replace(rows[round_index], restart=1 - rows[round_index].restart)
+    return rows
+
+
+def restart_word(source, rounds, round_index, note):
+    # The word converges in the given round, and its status changes when any
+    # one round from 1 up to that round restarts the other way.
+    for _ in range(SEARCH_LIMIT):
+        channel = source.word(HEAVY)
+        result = decoder().decode(channel, rounds)
+        if not (result.converged and result.round == round_index):
+            continue
+        if all(decoder().decode(channel, other_restart(rounds, index)).status != result.status
+               for index in range(1, round_index + 1)):
+            return Word(note, channel, result.decisions, result.status)
+    raise RuntimeError(f"no word found for: {note}")
+
+
+def restart_words():
+    source = Source(707)
+    rounds = RESTART_ROUNDS
+    return [
+        restart_word(source, rounds, 1, "round 1 after a channel restart, other kind changes it"),
+        restart_word(source, rounds, 2, "round 2 after a snapshot restart, other kind in round 1 or 2 "
+                     "changes it"),
+    ]
+
+
+# ----------------------------------------------------------------------------
+# Burst case
+# ----------------------------------------------------------------------------
+
+def layer_burst(code, layer):
+    # Shortest run of whole data columns that meets every layer an even number
+    # of times except the given one. Inverting it leaves every check of that
+    # layer unsatisfied and all other checks satisfied. Each bit then sees at
+    # most one unsatisfied check against two satisfied ones, so the decoder
+    # keeps the burst.
+    best = None
+    for first in range(qc.DATA_COLUMNS):
+        counts = np.zeros(qc.LAYERS, dtype=np.int64)
+        for last in range(first, qc.DATA_COLUMNS):
+            counts[list(code.layers_of[last])] += 1
+            if np.flatnonzero(counts % 2).tolist() == [layer]:
+                if best is None or last - first < best[1] - best[0]:
+                    best = (first, last)
+                break
+    return best
+
+
+def best_record(result):
+    return [record for record in result.trace if record.snapshot][-1]
+
+
+def burst_word(source, rounds, code, layer):
+    # A short second burst outside the layer gives the decoder work, and the
+    # word is kept when its best weight is set after the first iteration.
+    first, last = layer_burst(code, layer)
+    others = [column for column in range(qc.DATA_COLUMNS)
+              if layer not in code.layers_of[column] and not first <= column <= last]
+    for _ in range(SEARCH_LIMIT):
+        channel = source.word(CLEAN)
+        channel[first * qc.Z:(last + 1) * qc.Z] ^= 2
+        column = int(source.rng.choice(others))
+        length = int(source.rng.integers(8, 33))
+        start = column * qc.Z + int(source.rng.integers(0, qc.Z - length + 1))
+        soft = int(source.rng.integers(0, 2))
+        short = slice(start, start + length)
+        channel[short] = ((channel[short] & 2) ^ 2) | soft
+        result = decoder().decode(channel, rounds, keep=True)
+        if result.converged:
+            continue
+        best = best_record(result)
+        if best.total > 1 and best.parity[layer].all():
+            strength = "strong" if soft else "weak"
+            note = (f"columns {first} to {last} and {length} {strength} bits of column {column} "
+                    f"inverted, layer {layer} unsatisfied at the best iteration")
+            return Word(note, channel, result.decisions, result.status)
+    raise RuntimeError(f"no burst word found for layer {layer}")
+
+
+def burst_words():
+    source = Source(606)
+    code = qc.code()
+    return [burst_word(source, BURST_ROUNDS, code, layer) for layer in range(qc.LAYERS)]
+
+
+def octet_lines(words, rounds):
+    # one digit per aligned octet of checks: how many of its eight are
+    # unsatisfied at the iteration that set the best weight
+    lines = []
+    for number, word in enumerate(words):
+        best = best_record(decoder().decode(word.channel, rounds, keep=True))
+        lines.append(f"word {number}: best weight {best.weight} in iteration {best.total} of the word")
+        for layer in range(qc.LAYERS):
+            counts = best.parity[layer].reshape(-1, 8).sum(axis=1)
+            lines.append(f"  layer {layer}  " + "".join(f"{count:d}" for count in counts))
+    return lines
+
+
 CASES = [
     ("workload", WORKLOAD_ROUNDS, workload_words),
     ("diversity", DIVERSITY_ROUNDS, diversity_words),
     ("limits", LIMITS_ROUNDS, limits_words),
     ("idle", WORKLOAD_ROUNDS, idle_words),
+    ("burst", BURST_ROUNDS, burst_words),
+    ("restart", RESTART_ROUNDS, restart_words),
 ]
 
 
@@ -225,7 +346,12 @@ def all_files():
 def main():
     parser = argparse.ArgumentParser(description="Write the code table and test vectors.")
     parser.add_argument("--root", type=Path, default=ROOT, help="repository root")
+    parser.add_argument("--octets", action="store_true",
+                        help="print the unsatisfied checks of each burst word by octet and stop")
     arguments = parser.parse_args()
+    if arguments.octets:
+        print("\n".join(octet_lines(burst_words(), BURST_ROUNDS)))
+        return
     for relative, text in all_files().items():
         path = arguments.root / relative
         path.parent.mkdir(parents=True, exist_ok=True)

@@ -430,6 +430,25 @@ module kakapo_tb;
   endtask
 
   // ==========================================================================
+  // Test: burst
+  // ==========================================================================
+
+  // Every word leaves all checks of one layer unsatisfied at its best
+  // iteration, layer 0 to 7 in turn, so each aligned octet of the weight
+  // count sees all eight of its checks set and the status weight depends on
+  // its top bit.
+  task automatic test_burst();
+    int words[$];
+
+    load_case("burst");
+    power_on();
+    configure();
+    for (int i = 0; i < words_in_case; i++) words.push_back(i);
+    decode(words, "burst");
+    check_counters(words.size(), failed_words(words), status_of(words[words.size()-1]));
+  endtask
+
+  // ==========================================================================
   // Test: backpressure
   // ==========================================================================
 
@@ -1197,6 +1216,7 @@ module kakapo_tb;
     case (test)
       "workload":     test_workload();
       "diversity":    test_diversity();
+      "burst":        test_burst();
       "backpressure": test_backpressure();
       "ring":         test_ring();
       "reset_core":   test_reset_core();
