@@ -73,7 +73,10 @@
     "plusargs": [
       "+test=workload",
       "+test=ring",
-      "+test=diversity"
+      "+test=diversity",
+      "+test=restart",
+      "+test=resets",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,6 +49,10 @@ module kakapo_stack_tb;
     // effect within three more. ch_ready follows within a few core cycles.
     localparam int SETTLE_CYCLES = PASS_CYCLES + 8;
 
+    // Resets are held for six ring cycles, above both minimum lengths, and
+    // the ring idles for eight more after the release before the next header.
+    localparam int RESET_CYCLES = 6;
+
     localparam real RING_PERIOD_NS = 10.0;
     localparam real WATCHDOG_NS    = 400_000.0;
 
@@ -60,6 +64,7 @@ module kakapo_stack_tb;
     logic clk_ring   = 1'b0;
     logic rst_core_n = 1'b0;
     logic rst_ring_n = 1'b0;
+    logic test_mode  = 1'b0;
 
     real    period_ns;
     real    high_ns;
@@ -121,7 +126,7 @@ module kakapo_stack_tb;
         .clk_ring       (clk_ring),
         .rst_core_n     (rst_core_n),
         .rst_ring_n     (rst_ring_n),
-        .test_mode      (1'b0),
+        .test_mode      (test_mode),
         .scan_en        (1'b0),
         .scan_in        (16'h0000),
         .scan_out       (scan_out),
@@ -299,6 +304,39 @@ module kakapo_stack_tb;
     task automatic ring_idle(input int cycles);
         repeat (cycles) @(negedge clk_ring);
     endtask
+
+    task automatic ring_flush();
+        out_bytes  = {};
+        out_cycles = {};
+    endtask
+
+    // Drops a reset pin on the given falling clk_ring edge, counted from the
+    // one that drives the header of a packet sent at the same time. Byte B
+    // reaches copy K at the rising edge after falling edge B + 1 + 2 K.
+    task automatic fall_on_edge(input bit core, input int edge_number);
+        repeat (edge_number) @(negedge clk_ring);
+        if (core) rst_core_n = 1'b0;
+        else      rst_ring_n = 1'b0;
+    endtask
+
+    task automatic send_with_fall(input byte_queue_t bytes, input bit core, input int edge_number);
+        fork
+            ring_send(bytes);
+            fall_on_edge(core, edge_number);
+        join
+    endtask
+
+    task automatic release_reset(input bit core);
+        ring_idle(RESET_CYCLES);
+        if (core) rst_core_n = 1'b1;
+        else      rst_ring_n = 1'b1;
+        ring_idle(8);
+    endtask
+
+    function automatic byte_queue_t write_bytes(input logic [4:0] hop, input logic [7:0] address,
+                                                input logic [31:0] value);
+        return '{header(CMD_REG_WRITE, hop), address, value[7:0], value[15:8], value[23:16], value[31:24]};
+    endfunction
 
     // Takes the next packet of the given length from the stack's output.
     task automatic ring_take(input int length, input longint deadline,
@@ -592,43 +630,163 @@ module kakapo_stack_tb;
             if (dec_valid[copy] !== 1'b0) fail($sformatf("copy %0d still shows a decoded beat", copy));
     endtask
 
+    task automatic decode_every_copy(input int words [COPIES]);
+        fork
+            decode(0, words[0]);
+            decode(1, words[1]);
+            decode(2, words[2]);
+            decode(3, words[3]);
+            decode(4, words[4]);
+            decode(5, words[5]);
+            decode(6, words[6]);
+            decode(7, words[7]);
+        join
+    endtask
+
     // The diversity case's words on every copy: later rounds, channel and
     // snapshot restarts, the snapshot returned from a failed word, and a
     // codeword found in a round's last iteration. Each copy takes four words
     // in four passes, all copies at once: word 0 (a channel restart), word 1
     // (a snapshot restart), a failed word (2 on even copies, 5 on odd ones)
-    // and word 3 or 4, each copy in its own order.
+    // and word 3 or 4, each copy in its own order. A fifth pass gives every
+    // copy the other failed word. A failed word reports the lowest weight of
+    // all its iterations, so a parity fault in one lane tends to show in one
+    // of the two, and every copy takes both.
     function automatic int diversity_word(input int copy, input int pass);
         int words [4];
         words[0] = 0;
         words[1] = 1;
         words[2] = (copy % 2 == 0) ? 2 : 5;
         words[3] = (copy % 4 < 2) ? 3 : 4;
+        if (pass == 4) return (copy % 2 == 0) ? 5 : 2;
         return words[(pass + copy) % 4];
     endfunction
 
     task automatic run_diversity();
+        int words [COPIES];
         if (index[0] < 6) fail($sformatf("the diversity case has %0d words, six are used", index[0]));
-        for (int pass = 0; pass < 4; pass++) begin
-            fork
-                decode(0, diversity_word(0, pass));
-                decode(1, diversity_word(1, pass));
-                decode(2, diversity_word(2, pass));
-                decode(3, diversity_word(3, pass));
-                decode(4, diversity_word(4, pass));
-                decode(5, diversity_word(5, pass));
-                decode(6, diversity_word(6, pass));
-                decode(7, diversity_word(7, pass));
-            join
+        for (int pass = 0; pass < 5; pass++) begin
+            for (int copy = 0; copy < COPIES; copy++) words[copy] = diversity_word(copy, pass);
+            decode_every_copy(words);
         end
         for (int copy = 0; copy < COPIES; copy++) begin
-            expect_register(copy, REG_WORD_COUNT, 32'd4);
-            expect_register(copy, REG_FAIL_COUNT, 32'd1);
-            expect_register(copy, REG_LAST_STATUS_LO, index[1 + diversity_word(copy, 3)][31:0]);
-            expect_register(copy, REG_LAST_STATUS_HI, index[1 + diversity_word(copy, 3)][63:32]);
+            expect_register(copy, REG_WORD_COUNT, 32'd5);
+            expect_register(copy, REG_FAIL_COUNT, 32'd2);
+            expect_register(copy, REG_LAST_STATUS_LO, index[1 + diversity_word(copy, 4)][31:0]);
+            expect_register(copy, REG_LAST_STATUS_HI, index[1 + diversity_word(copy, 4)][63:32]);
         end
         @(negedge clk_core);
         if (ready_pattern() !== '1) fail($sformatf("ch_ready is %b after the diversity words", ready_pattern()));
+    endtask
+
+    // The restart case's round 1 restarts from the channel values although
+    // its row carries a strength of 3, and round 2 restarts from the
+    // snapshot. Each word's result changes if its restart takes the other
+    // kind. Every copy decodes both words, in its own order.
+    task automatic run_restart();
+        int words [COPIES];
+        if (index[0] < 2) fail($sformatf("the restart case has %0d words, two are used", index[0]));
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int copy = 0; copy < COPIES; copy++) words[copy] = (copy + pass) % 2;
+            decode_every_copy(words);
+        end
+        for (int copy = 0; copy < COPIES; copy++) begin
+            expect_register(copy, REG_WORD_COUNT, 32'd2);
+            expect_register(copy, REG_FAIL_COUNT, 32'd0);
+            expect_register(copy, REG_LAST_STATUS_LO, index[1 + words[copy]][31:0]);
+        end
+    endtask
+
+    // Core reset 5 ns before copy K samples the last byte of a write or the
+    // address byte of a read. The ring node cannot see the reset by then, so
+    // it takes the packet, and the core is in reset before the transfer can
+    // reach it: the write is abandoned, the read is answered with the
+    // abandoned flag and data 0, and each sets RING_STATUS.ABANDONED
+    // (interface, section 8.3).
+    task automatic core_reset_in_flight();
+        logic [31:0] value;
+        for (int copy = 0; copy < COPIES; copy++) begin
+            send_with_fall(write_bytes(5'(copy), REG_CTRL, 32'h1), 1'b1, 6 + 2 * copy);
+            release_reset(1'b1);
+            expect_register(copy, REG_RING_STATUS, 32'h8);
+            expect_register(copy, REG_CTRL, 32'h0);
+
+            fork
+                ring_read(5'(copy), REG_ID, value, 5'd1);
+                fall_on_edge(1'b1, 2 + 2 * copy);
+            join
+            check32($sformatf("copy %0d ID read as a core reset came", copy), value, 32'h0);
+            release_reset(1'b1);
+            expect_register(copy, REG_RING_STATUS, 32'h8);
+        end
+        for (int copy = 0; copy < COPIES; copy++) expect_register(copy, REG_RING_STATUS, 32'h0);
+        expect_ready('0, "core resets with packets in flight");
+    endtask
+
+    // Ring reset swept in ring cycles across a broadcast map word, from
+    // before its last byte reaches u_dec0 to after it reaches u_dec7. Each
+    // copy acts on the word when its last byte arrives, two cycles after the
+    // copy below. The reset status and the map request both move on ring
+    // edges, so at one offset for each copy they reach the core together,
+    // and the core abandons the request and records it in STATUS.ABANDONED
+    // (specification, section 7.3). The specification names no offset for
+    // this, so the sweep expects the flag in every copy only once it ends.
+    // The row is one that no round reads. STATUS is read first, so that each
+    // core's last register access before the sweep is that read.
+    task automatic ring_reset_sweep();
+        byte_queue_t map_bytes = '{header(CMD_MAP_WRITE, HOP_ALL), 8'd40};
+        for (int position = 0; position < 32; position++) map_bytes.push_back(8'(8'hA5 ^ position));
+        for (int copy = 0; copy < COPIES; copy++) expect_register(copy, REG_STATUS, 32'h0);
+        for (int edge_number = 29; edge_number <= 51; edge_number++) begin
+            send_with_fall(map_bytes, 1'b0, edge_number);
+            release_reset(1'b0);
+            ring_flush();
+        end
+        for (int copy = 0; copy < COPIES; copy++) begin
+            expect_register(copy, REG_STATUS, 32'h4);
+            expect_register(copy, REG_STATUS, 32'h0);
+            expect_register(copy, REG_RING_STATUS, 32'h0);
+        end
+    endtask
+
+    task automatic run_resets();
+        core_reset_in_flight();
+        ring_reset_sweep();
+        ring_write(HOP_ALL, REG_CTRL, 32'h1);
+        expect_ready('1, "enabling every copy after the resets");
+    endtask
+
+    // The whole run has test_mode at 1, which bypasses the reset
+    // synchronizers, so a reset acts at the first rising edge after its pin
+    // falls (interface, sections 8.2 and 10). A core reset drops every
+    // ch_ready at that edge. A ring reset that falls 5 ns before copy K
+    // samples the last byte of a write finds the copy's ring node already in
+    // reset, so the packet is cut: CTRL keeps its value and STATUS shows no
+    // abandoned transfer.
+    task automatic run_test_mode();
+        @(negedge clk_core);
+        if (ready_pattern() !== '1) fail($sformatf("ch_ready is %b before the core reset in test mode", ready_pattern()));
+        rst_core_n = 1'b0;
+        @(negedge clk_core);
+        if (ready_pattern() !== '0)
+            fail($sformatf("ch_ready is %b one edge into a core reset in test mode", ready_pattern()));
+        release_reset(1'b1);
+        expect_ready('0, "a core reset in test mode");
+        for (int copy = 0; copy < COPIES; copy++) begin
+            expect_register(copy, REG_CTRL, 32'h0);
+            expect_register(copy, REG_RING_STATUS, 32'h0);
+        end
+        ring_write(HOP_ALL, REG_CTRL, 32'h1);
+        expect_ready('1, "enabling every copy after the core reset");
+
+        for (int copy = 0; copy < COPIES; copy++) begin
+            send_with_fall(write_bytes(5'(copy), REG_CTRL, 32'h0), 1'b0, 6 + 2 * copy);
+            release_reset(1'b0);
+            expect_register(copy, REG_CTRL, 32'h1);
+            expect_register(copy, REG_STATUS, 32'h2);
+            expect_register(copy, REG_RING_STATUS, 32'h0);
+        end
+        expect_ready('1, "ring resets that cut a write in test mode");
     endtask
 
     // Packets that no copy consumes, replies and the broadcast read.
@@ -701,7 +859,12 @@ module kakapo_stack_tb;
         string test;
 
         if (!$value$plusargs("test=%s", test)) test = "workload";
-        load_case(test == "diversity" ? "diversity" : "workload");
+        test_mode = test == "test_mode";
+        case (test)
+            "diversity": load_case("diversity");
+            "restart":   load_case("restart");
+            default:     load_case("workload");
+        endcase
 
         // Both resets together for well over their minimum lengths, with
         // both clocks running.
@@ -717,7 +880,10 @@ module kakapo_stack_tb;
             "workload":  run_workload();
             "ring":      run_ring();
             "diversity": run_diversity();
-            default:    fail($sformatf("unknown test %s", test));
+            "restart":   run_restart();
+            "resets":    run_resets();
+            "test_mode": run_test_mode();
+            default:     fail($sformatf("unknown test %s", test));
         endcase
 
         expect_quiet_ring(test);
