@@ -26,7 +26,7 @@ global-place: $(BUILD)/2_global_place.odb
 scan-chains:  $(BUILD)/3_scan_chains.odb
 place:        $(BUILD)/4_place.odb
 clock-tree:   $(BUILD)/5_clock_tree.odb
-picture:      doc/layout_placed.png
+picture:      doc/layout_routed.png
 
 # Each stage depends on a stamp that holds the hashes of its inputs. The
 # stamp is rewritten only when a hash changes, so a stage is redone when the
@@ -211,9 +211,9 @@ signoff-block: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK) $(SIGNOFF_FLAGS)
 
 # The drawn picture is reduced to a palette to keep the committed file small.
-doc/layout_placed.png: $(BUILD)/4_place.odb flow/lib/picture.tcl
-	@$(call draw,$(BUILD)/4_place.def,$(BUILD)/layout_placed_full.png)
-	@pngquant --quality=40-80 --speed 1 --force --output $@ $(BUILD)/layout_placed_full.png
+doc/layout_routed.png: $(BUILD)/final.odb flow/lib/picture.tcl
+	@$(call draw,$(BUILD)/final.def,$(BUILD)/layout_routed_full.png)
+	@pngquant --quality=40-80 --speed 1 --force --output $@ $(BUILD)/layout_routed_full.png
 
 # The floorplan and scan plan, held on the stitched placement unless
 # CHECK_DB names another database or DEF.

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed DEF
+# picture.tcl : layout picture of a routed DEF
 # ============================================================================
 
 set platform_dir $env(PLATFORM_DIR)
@@ -14,9 +14,10 @@ foreach sram {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
 }
 read_def $env(PICTURE_DEF)
 
-# Cells and macros only, so that the placement shows.
+# The rails, the M7 straps and the vias are left out, so that the
+# signal routing on M2 to M6 and the macros show.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
+foreach layer {M1 M7 V1 V2 V3 V4 V5 V6 V7} {
     lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$options $env(PICTURE_FILE)
