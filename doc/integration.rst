@@ -1,0 +1,647 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Integration of the kakapo macro in a column of eight
+.. ---------------------------------------------------------------------------
+
+=============================
+Kakapo-LDPC integration notes
+=============================
+
+1. Macro and views
+==================
+
+1.1 Macro
+---------
+
+``kakapo`` is the Kakapo-LDPC decoder hardened as one ASAP7 macro of
+146.88 x 293.76 um. It contains nine SRAMs, runs its decoder core on
+``clk_core`` at 900 MHz (1.111 ns) and its register ring on ``clk_ring`` at
+100 MHz, which is asynchronous to the core clock. Every input goes straight to
+a flop, and every output comes from a flop or from a lockup latch (the scan
+outputs through an AND gate with ``scan_en``), so each port budget covers one
+register and a wire. The chip places eight copies in one
+column as ``kakapo_stack``, copies ``u_dec0`` to ``u_dec7`` from south to
+north. Their ring and scan chains pass from each copy to the next by
+abutment. Ports, packets and registers are given in the Kakapo-LDPC
+interface, and function and layout in the Kakapo-LDPC specification.
+
+The block gives SIGNOFF PASS in run R09 (commit fc31f71). The stack of eight
+has one full sign-off run, R10 (commit 90c8f83), which ends SIGNOFF FAIL with
+the items of section 10 open. Run R11 holds the project's own checks on the
+layouts of R09 and R10. Every figure below names the run that made it, and a
+figure that rests on the SRAMs' typical-only models is marked as an estimate
+(section 8).
+
+1.2 Hand-off views
+------------------
+
+The views that the integrator receives are listed below. The Liberty views and
+the arrival files exist once for each corner, SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C).
+
+=========================== ===================================== =====================================================
+View                        Committed copy                        Content
+=========================== ===================================== =====================================================
+GDS                         none                                  routed block merged with the kit's cell layouts, the
+                                                                  SRAMs as black boxes
+LEF abstract                ``views/kakapo.lef``                  outline, signal pins on M4 and M5, VDD and VSS on
+                                                                  M7, obstructions on M1 to M7
+Liberty, SS, TT and FF      ``views/kakapo_ss.lib`` and the       timing model of one corner each (libraries
+                            TT and FF files                       ``kakapo_ss``, ``kakapo_tt``, ``kakapo_ff``)
+netlist                     none                                  routed Verilog netlist of the block
+SPEF, one a corner          none                                  extracted parasitics of the routed block
+SDC, one a mode             ``views/kakapo.sdc`` (``func``)       the block's constraints of ``func`` and ``shift``
+pin order                   ``views/kakapo_pins.csv``             edge, place along the edge, layer and centre of
+                                                                  every signal pin
+mean clock arrival          ``views/kakapo_ss_arrival.tcl`` and   mean arrival of ``clk_core`` and ``clk_ring`` at
+                            the TT and FF files                   the block's registers, ps
+=========================== ===================================== =====================================================
+
+``make handoff`` builds every view into ``build/handoff/``, and the README
+lists the files. The layout run writes the views into ``build/kakapo/views``
+(``make gds views``), and ``make commit-views`` copies the committed ones into
+``views/``. The sign-off's rebuilt check holds each committed view equal to
+the rebuilt one (9 of 9 items on the views written again from R09's layout at
+commit 09ecaa1). The GDS, the netlist and the SPEF are not committed and come
+from a build. ASAP7 has one set of extraction rules, so the parasitics are
+the same at every corner.
+
+The committed ``views/kakapo.sdc`` holds the functional constraints as the
+timer writes them from the routed block at SS, with each port delay given
+against a register clock pin inside the block. The source constraints of both
+modes are ``constraints/kakapo_func.sdc`` and ``constraints/kakapo_shift.sdc``.
+
+1.3 Timing views
+----------------
+
+Each Liberty view is written in a session that holds the libraries
+of its corner only, from the functional constraints with two changes. The
+constraints' driving cell is left out, because the model would count it into
+every arc from a port, and ``scan_en`` is left free, so that the view holds
+the scan arcs of ``shift`` as well. ``test_mode`` stays at 0. The setup and
+hold arcs carry the block's 5% derates and the clock-to-output arcs do not, so
+the level above applies a 5% late cell derate to them (Kakapo-LDPC
+specification, section 12). Each view has 816 boundary arcs, which agree with
+the routed block within 9.2 ps at worst (``scan_en`` setup at SS) against the
+10 ps that the project allows (``check-views``, R11).
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline is frozen at 146.88 x 293.76 um (43,147.5 um\ :sup:`2`), with a
+core margin of 1.08 um on every side (Kakapo-LDPC specification, section
+9.1). The stack places every copy in ``R0``.
+
+2.2 Signal pins
+---------------
+
+The signal pins are listed below by edge. Each is a 0.024 x 0.084 um shape at
+the die edge, and its exact place is given in ``views/kakapo.lef`` and in
+``views/kakapo_pins.csv``. The pin file orders the pins west to east on the
+south and north edges and south to north on the west and east edges.
+
+====== ======================================================= ===== ===== ==========================
+Edge   Pins, in order                                          Count Layer Span (um)
+====== ======================================================= ===== ===== ==========================
+west   ``ch_valid``, ``ch_ready``, ``ch_data[0:127]``          130   M4    y 93.180 to 142.716
+west   ``rst_ring_n``, ``clk_ring``, ``clk_core``,             6     M4    y 144.108 to 149.628
+       ``rst_core_n``, ``test_mode``, ``scan_en``
+east   ``dec_ready``, ``dec_valid``, ``dec_last``,             67    M4    y 102.828 to 153.516
+       ``dec_data[0:63]``
+south  ``scan_in[0:7]``, ``ring_in_valid``,                    25    M5    x 41.148 to 105.708
+       ``ring_in_data[0:7]``, ``scan_in[15]``,
+       ``scan_in[8:14]``
+north  ``scan_out`` and ``ring_out_*`` above their south       25    M5    x 41.148 to 105.708
+       partners
+====== ======================================================= ===== ===== ==========================
+
+The floorplan places the pins from ``flow/kakapo/pins.csv``, which gives each
+group its edge and each north pin its south partner. That file lists the
+groups, not the final order. The floorplan puts the ring pins in the middle
+of the south edge and spreads the core scan inputs on both sides of them, so
+the order along the edge is the one in the table above and in the pin file.
+
+2.3 Abutting pins
+-----------------
+
+Every north pin lies at exactly the x offset of its south partner, so the
+ring and scan outputs of one copy meet the inputs of the copy placed directly
+above it at the shared edge. The pairs and their x offsets from the macro's
+west edge are listed below.
+
+========================================== ================================================
+South pin (input) and north pin (output)   x (um)
+========================================== ================================================
+``scan_in[0:7]``, ``scan_out[0:7]``        41.148, 44.796, 48.444, 52.092, 55.692,
+                                           59.340, 62.988, 66.636
+``ring_in_valid``, ``ring_out_valid``      69.132
+``ring_in_data[0:7]``,                     70.092, 71.052, 72.012, 72.972, 73.932,
+``ring_out_data[0:7]``                     74.892, 75.852, 76.812
+``scan_in[15]``, ``scan_out[15]``          77.772
+``scan_in[8:14]``, ``scan_out[8:14]``      83.868, 87.516, 91.164, 94.812, 98.412,
+                                           102.060, 105.708
+========================================== ================================================
+
+2.4 Column of eight
+-------------------
+
+The stack is built from the block's views by ``make stack-gds``
+(``rtl/kakapo_stack.sv``, ``flow/kakapo_stack/`` and the stack scripts of
+``flow/lib/``). Its geometry is listed below.
+
+=============================== ==============================================================
+Item                            Value
+=============================== ==============================================================
+die                             167.616 x 2354.4 um (R10)
+strips, west and east           10.368 um each, the rows of the stack's cells
+margin, south and north         2.16 um, so the end copies' ring and scan pins get a routed wire
+copy ``u_decK``                 lower left corner at (10.368, 2.16 + 293.76 K) um, ``R0``
+cells of the stack              90 (R10), a spine of 15 buffers for each of six shared nets
+stack signal layers             M2 to M6
+=============================== ==============================================================
+
+The copies abut from south to north with no gap, so ``scan_out`` and
+``ring_out_*`` of ``u_decK`` meet ``scan_in`` and ``ring_in_*`` of
+``u_dec(K+1)``. The stack's ``ring_in_*`` and ``scan_in`` pins lie on the
+south edge at the x offsets of ``u_dec0``'s pins plus the strip width, and
+``ring_out_*`` and ``scan_out`` on the north edge above ``u_dec7``'s. Each
+channel pin of ``chK_*`` lies on the west edge at the height of its pin on
+``u_decK``, and each pin of ``decK_*`` on the east edge likewise, so a
+straight wire on M4 crosses the strip. The six shared pins sit at mid-height
+of the west edge between ``u_dec3`` and ``u_dec4``, 0.96 um apart on M4,
+where the spine of each shared net starts.
+
+The shared nets (``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
+``test_mode``, ``scan_en``) reach the copies through balanced spines in the
+west strip. Each spine pairs the copies from south to north and puts a
+buffer midway between each pair, so that every copy sees the same number of
+buffers and the same length of wire, with a repeater at least every 200 um.
+The channel and decoded ports of the stack's layout of R10 run to the copies'
+pins without buffers of the stack's own (section 10).
+
+3. Port budgets and clock arrival
+=================================
+
+3.1 Block budgets
+-----------------
+
+The block's port budgets are listed below (Kakapo-LDPC specification,
+section 10.2). Each budget is an external delay counted from the mean clock
+arrival at the block's registers. The hold side is 0 for every port. The
+clock uncertainties are 35 ps (``clk_core``) and 300 ps (``clk_ring``) for
+setup and 8 ps for hold.
+
+=================================== ====== ============ ========== =============================================
+Ports                               Mode   Clock        External   Internal
+=================================== ====== ============ ========== =============================================
+``ch_data``, ``ch_valid`` in        func   ``clk_core`` 500 ps     576 ps, pin to first flop
+``ch_ready`` out                    func   ``clk_core`` 500 ps     576 ps, flop to pin
+``dec_ready`` in                    func   ``clk_core`` 555 ps     521 ps, pin to first flop
+``dec_data``, ``dec_last``,         func   ``clk_core`` 555 ps     521 ps, flop to pin
+``dec_valid`` out
+``ring_in_*`` in                    func   ``clk_ring`` 4.0 ns     5.7 ns, pin to first flop
+``ring_out_*`` out                  func   ``clk_ring`` 4.0 ns     0.7 ns from the falling edge (5.0 ns) to pin
+``scan_in[0:14]`` in                func   ``clk_core`` 500 ps     576 ps, pin to first flop
+``scan_out[0:14]`` out              func   ``clk_core`` 250 ps     271 ps from the falling edge (555 ps) to pin
+``scan_in[15]``, ``scan_out[15]``   func   ``clk_ring`` 4.0 ns     as the ring ports
+every port                          shift  its domain's 4.0 ns     10 ns period on both clocks
+                                           clock
+=================================== ====== ============ ========== =============================================
+
+In ``func`` the reset pins are asynchronous and enter only the reset
+synchronizers. Their delay is bounded at 1.0 ns, as are the crossings between
+the two clocks, and hold is not checked on them. In ``shift`` they bypass the
+synchronizers and keep the 4.0 ns of every port.
+
+3.2 Clock arrival of the views
+------------------------------
+
+The views' budgets count from the mean clock arrival at the block's
+registers, which the layout run writes beside the views for each corner. The
+values of R09's layout, as the committed arrival files hold them, are listed
+below. They are measured behind the clock pin, without the constraints'
+driving cell.
+
+============ ======== ======== ========
+Clock        SS (ps)  TT (ps)  FF (ps)
+============ ======== ======== ========
+``clk_core`` 196.3    151.8    128.2
+``clk_ring`` 184.6    144.9    123.9
+============ ======== ======== ========
+
+3.3 Clock balancing
+-------------------
+
+Each copy's trees hold their insertion delay at or below 350 ps and their
+skew at or below 80 ps, on ``clk_core`` and on ``clk_ring`` alike
+(Kakapo-LDPC specification, section 10.4). The measured figures at each
+corner are listed below (``check-clock-tree``, R11, with the derates off, at
+every register and SRAM clock pin).
+
+============ ====== ================ ===========
+Clock        Corner Insertion, max   Skew
+============ ====== ================ ===========
+``clk_core`` SS     246.9 ps         22.9 ps
+``clk_core`` TT     185.4 ps         16.9 ps
+``clk_core`` FF     153.5 ps         18.0 ps
+``clk_ring`` SS     225.7 ps         15.9 ps
+``clk_ring`` TT     172.6 ps         12.4 ps
+``clk_ring`` FF     144.8 ps         11.6 ps
+limit               350 ps           80 ps
+============ ====== ================ ===========
+
+The clock skew at the port registers is 11.3 ps against the sign-off's 5% of
+the period or 30 ps (R09).
+
+The copies are identical, so each adds the same insertion delay behind its
+clock pin. The chip therefore balances its clock to the eight copies' clock
+pins and counts the block's mean arrival (section 3.2) behind each pin. The
+stack does this with a spine for each clock (``BUFx12f_ASAP7_75t_SL``, M5 and
+M6), which by construction gives every copy the same buffers and wire, and
+with constraints that count each port's budget from its copy's clock pin plus
+the block's mean arrival. The spine's latency is about 400 ps at SS (401 ps in
+R08). Its derates of 5% each way put a pin's early arrival about 40 ps before
+its late one, and the stack's hold budgets carry those 40 ps. The pin-to-pin
+skew of the spine is not recorded as a figure. The stack's timing
+run (R10) carries it in the real arrivals at every copy.
+
+Skew between copies does not threaten the hops between them. ``ring_out_*``
+and ``scan_out`` are launched on the falling edge through a negative-level
+lockup latch, so each hop from one copy to the next has half a period of
+hold margin whatever the skew (Kakapo-LDPC specification, section 8).
+
+3.4 Stack budgets
+-----------------
+
+The stack's port budgets are the block's, counted from the mean clock arrival
+at the registers of the copy that a port serves (Kakapo-LDPC specification,
+section 12). Because a copy's registers sit behind its Liberty view, the
+stack's constraints give each budget from the copy's clock pin and add the
+block's mean arrival of the session's corner (``set_copy_budget`` in
+``constraints/kakapo_stack_copies.tcl``). The budgets of the stack's layout of
+R10, which has no buffer of its own on the channel and decoded ports, are
+listed below. *mean* is the arrival of section 3.2 for the port's clock.
+
+================================== ========================================== ==============================
+Port                               Setup side, from the copy's clock pin      Hold side, from the copy's pin
+================================== ========================================== ==============================
+``chK_data``, ``chK_valid`` in     490 ps + *mean*                            *mean* + 40 ps
+``chK_ready`` out                  490 ps - *mean*                            40 ps - *mean*
+``decK_ready`` in                  545 ps + *mean*                            *mean* + 40 ps
+``decK_data``, ``decK_last``,      545 ps - *mean*                            40 ps - *mean*
+``decK_valid`` out
+``ring_in_*``, ``scan_in[15]``     4.0 ns from *mean* at ``u_dec0``           as above
+``ring_out_*``, ``scan_out[15]``   4.0 ns from *mean* at ``u_dec7``           as above
+``scan_in[0:14]`` in ``func``      500 ps from *mean* at ``u_dec0``           as above
+``scan_out[0:14]`` in ``func``     250 ps, with the paths to the port false   false as well
+every port in ``shift``            4.0 ns, the shared inputs from ``u_dec0``  as above
+================================== ========================================== ==============================
+
+The channel and decoded budgets are the block's less 10 ps for the wire
+across the strip. At SS, for example, ``chK_data`` is given 686.3 ps of input
+delay from ``u_decK``'s clock pin for setup and 236.3 ps for hold. In
+``func`` the paths to the stack's ``scan_out`` ports are false, because the
+gate at the end of each chain in ``u_dec7`` holds them at 0 while
+``scan_en`` is 0, which the copy's view cannot show. The stack's testbench
+checks that every ``scan_out`` stays 0 in that state. The hops between copies
+stay timed.
+
+4. Resets
+=========
+
+4.1 Lengths
+-----------
+
+Each domain has an active-low reset pin and a two-flop reset synchronizer.
+The minimum pulse lengths are listed below (Kakapo-LDPC interface, section
+8.1, derived in the Kakapo-LDPC specification, section 7.4). They hold for
+each reset alone and for both together.
+
+============== ============ ============================ =======
+Reset          Domain       Minimum length               Value
+============== ============ ============================ =======
+``rst_core_n`` ``clk_core`` 5 ``clk_ring`` periods       50.0 ns
+``rst_ring_n`` ``clk_ring`` 4 ``clk_ring`` periods       40.0 ns
+============== ============ ============================ =======
+
+Both clocks must run while either reset is asserted. The resets may be
+asserted and released in any order and at any phase of either clock. At
+power-up both must be asserted together for their minimum lengths. A
+domain's logic takes its reset values by the fourth rising edge of its clock
+after the pin falls, and it runs again from the third or fourth rising edge
+after the pin rises. With ``test_mode`` at 1 the pins bypass the synchronizers
+and drive the resets directly, and the tester holds both pins static while it
+shifts.
+
+In the stack, both reset pins reach all eight copies through their spines.
+A spine passes both edges of a pulse through the same buffers and wire, so
+the block's minimum lengths apply at the stack's pins, and all copies are
+reset together.
+
+4.2 Ports in reset
+------------------
+
+The state of the ports in each reset is listed below (Kakapo-LDPC
+interface, sections 2 and 8).
+
+======================== ============================== ==================================== ========================
+Port                     Core reset alone               Ring reset alone                     Both resets
+======================== ============================== ==================================== ========================
+``ch_ready``             0, and it stays 0 after the    unchanged                            0, as in a core reset
+                         reset until ``CTRL.ENABLE``
+                         is set
+``dec_valid``,           0, the word in flight is       unchanged, a word in flight          0
+``dec_last``,            abandoned without a status     completes and is returned
+``dec_data``             beat
+``ring_out_valid``,      unchanged, the ring node       0, and ``ring_out_valid`` stays 0    0, as in a ring reset
+``ring_out_data``        keeps forwarding               until the node has seen a cycle
+                                                        with ``ring_in_valid`` at 0
+``scan_out``             0 while ``scan_en`` is 0, in   as in a core reset                   as in a core reset
+                         and out of reset
+inputs                   a transfer in the cycles       as in a core reset                   as in a core reset
+                         before the logic enters
+                         reset can be accepted, and
+                         is then lost
+======================== ============================== ==================================== ========================
+
+A core reset returns the core registers to their reset values, so
+``CTRL.ENABLE`` is 0 afterwards, and it keeps the SRAM contents, the maps
+among them. While the ring node sees the core in reset, a REG_WRITE or
+MAP_WRITE for the core is dropped and sets ``RING_STATUS.DROPPED``, and a
+REG_READ of a core register is answered at once with the abandoned flag and
+data 0. A ring reset clears ``RING_STATUS`` and the ring node, cuts off a
+packet being received or forwarded, and leaves the core decoding. With both
+resets, all transfers between the domains are abandoned without a status
+bit. After releasing ``rst_ring_n`` the host holds ``ring_in_valid`` at 0
+for at least four ``clk_ring`` cycles before the first header.
+
+5. Ring
+=======
+
+5.1 Chaining
+------------
+
+The 8-bit ring enters the stack at ``u_dec0`` and leaves it at ``u_dec7``.
+``ring_out_*`` of each copy feeds ``ring_in_*`` of the copy above it by
+abutment. A forwarded byte sampled at rising edge *E* leaves on the falling
+edge after edge *E* + 1, and the next copy samples it at edge *E* + 2. The
+latency is therefore two ``clk_ring`` cycles a copy and 16 cycles through the
+stack (Kakapo-LDPC interface, section 5.3).
+
+A ring byte from the copy below arrives about 5.2 ns after the rising edge,
+later than the 4.0 ns that the block's input budget assumes. Because
+``ring_in_*`` goes straight to a flop, the hop keeps about 4.4 ns of setup
+slack (both estimates, Kakapo-LDPC specification, section 10.2). A timing
+session of the project on the stack's first layout measured the ring hops at
++4408 ps setup and +5087 ps hold at SS (R08, on views older than R06). The
+stack's full sign-off times them with the real arrivals (R10).
+
+5.2 Hop-count addressing
+------------------------
+
+A packet is a header ``{cmd[2:0], hop[4:0]}`` followed by its payload in
+consecutive cycles. Copy *k* is the *k*-th copy that a packet from the host
+meets, so in the stack copy *k* is ``u_dec`` *k*. The hop field of REG_WRITE,
+REG_READ and MAP_WRITE selects the copy as listed below (Kakapo-LDPC
+interface, section 5.2).
+
+============ ============================================================
+hop          Action of the copy
+============ ============================================================
+0            the copy consumes the packet and does not forward it
+1 to 30      the copy forwards the packet with hop decreased by one
+31           REG_WRITE and MAP_WRITE are consumed and forwarded unchanged,
+             so every copy takes them
+31           a REG_READ is taken as hop 0, by ``u_dec0``
+============ ============================================================
+
+A packet with hop 8 to 30 leaves the stack at ``u_dec7`` with its hop
+decreased by eight. NOP, READ_REPLY and the reserved commands are forwarded
+unchanged. A copy answers a REG_READ addressed to it with a READ_REPLY, which
+the copies north of it forward unchanged and which leaves the stack at
+``u_dec7``. The host keeps at most one REG_READ in flight and sends no
+further packet until its reply has left the stack. Register ``ID`` (0x18) of every copy reads 0x4B4C0001, so the
+copies are told apart by hop count only. The stack's testbench reaches every
+copy by hop count and by broadcast (Kakapo-LDPC specification, section 12).
+
+6. Scan
+=======
+
+6.1 Chains
+----------
+
+The block has 16 scan chains (Kakapo-LDPC specification, section 8). Chains
+0 to 14 hold the core flops on ``clk_core`` and chain 15 the ring flops on
+``clk_ring``, so no chain crosses a clock. Each chain ends in a
+negative-level lockup latch, so ``scan_out`` changes on the falling edge, and
+in an AND gate with ``scan_en``, so ``scan_out`` is 0 outside shift. The
+lengths are listed below.
+
+========== ============ =============== ====================== ==========================
+Chains     Clock        Flops a copy    Flops through 8 copies Pins (x, section 2.3)
+========== ============ =============== ====================== ==========================
+0 to 14    ``clk_core`` 824 each (R11)  6,592 each             41.148 to 66.636 and
+                                                               83.868 to 105.708 um
+15         ``clk_ring`` 393 (R11)       3,144                  77.772 um
+all 16                  12,753 (R11)    102,024
+========== ============ =============== ====================== ==========================
+
+The lengths through eight copies are eight times the block's. ``check-scan``
+flushed all 16 chains of the block through their lockup latches and gates,
+and every pattern came out after exactly the chain's length (R11), so the
+latch adds no shift cycle. The scan path through the stack is not simulated,
+because the block's RTL drives ``scan_out`` to 0 until the chains are
+stitched in layout. It is timed in both modes by the stack's sign-off (R10)
+and by ``check-stack-flat`` in ``shift`` (R11).
+
+6.2 Chaining and shift
+----------------------
+
+``scan_out[k]`` of ``u_decK`` feeds ``scan_in[k]`` of ``u_dec(K+1)`` by
+abutment, so stack chain *k* runs from the stack's ``scan_in[k]`` at
+``u_dec0`` to its ``scan_out[k]`` at ``u_dec7``. In shift ``scan_en`` and
+``test_mode`` are 1, both clocks run at 100 MHz, every clock gate is held open
+by its test enable, and every port keeps a budget of 4.0 ns. In functional
+operation ``scan_en`` and ``test_mode`` are 0.
+
+7. Supplies
+===========
+
+7.1 Pins and straps
+-------------------
+
+The block's grid has M1 and M2 rails, M5 and M6 straps and vertical M7
+straps, and its VDD and VSS pins are those M7 straps. The chip's M8 and M9
+straps lie above (Kakapo-LDPC specification, section 9.3). The supply pins
+and the straps that the chip puts over them are listed below.
+
+============================ ==================================================================
+Item                         Value
+============================ ==================================================================
+block VDD pins               27 M7 straps, 0.544 um wide, centres at x = 4.104 + 5.4 *i* um
+                             (*i* = 0 to 26), from y = 1.071 to 292.689 um
+block VSS pins               27 M7 straps, 0.544 um wide, centres at x = 3.080 + 5.4 *i* um,
+                             same span
+chip M8 straps               horizontal, 1.6 um, VDD at 10 um and VSS at 30 um into every
+                             40 um of each copy, 8 VDD and 7 VSS straps a copy
+chip M9 straps               vertical pairs of 1.6 um straps 2.0 um apart, 19.656 um pitch,
+                             from the south edge of the stack to the north edge
+bumps (assumed)              every 40 um along each M9 strap, 16 um pads
+stack strips                 one M7 pair under each strip's M9 pair, joined by M8 pairs
+                             every 20 um
+============================ ==================================================================
+
+The block's IR run is fed only where its M7 straps cross those M8 straps, so
+its share includes the lateral drop in the block's M7 and M5. A chip whose M8
+straps stand elsewhere over the copies must repeat the block's IR run with
+those feed points. The grids are made by ``flow/kakapo/pdn.tcl`` for the
+block and ``flow/kakapo_stack/pdn.tcl`` for the stack.
+
+7.2 Static IR drop
+------------------
+
+The static IR-drop limit of 3% a rail is split as 1% in the block and 2% in
+the stack's M8 and M9. The figures are listed below. All rest on the SRAMs'
+assumed power and are estimates.
+
+=============================================== ======= ========================= ======
+Share                                           Limit   Measured                  Run
+=============================================== ======= ========================= ======
+block, VDD                                      1%      0.71%                     R09
+stack, sign-off ``ir``                          2%      6.61% (VDD), 5.58% (VSS), R10
+                                                        open
+stack, ``check-stack-ir``                       2%      1.053% (VDD, 7.37 mV),    R11
+                                                        1.014% (VSS, 7.10 mV)
+=============================================== ======= ========================= ======
+
+The sign-off's ``ir`` at the stack stays open with a 'tool:' reason. Its
+solver draws each copy's power from the copy's M7 pins on the copy's
+mid-height row, so its figure holds the copies' own M7 drop as well as the
+stack's share, with each copy's current bunched on that row. The project's
+``check-stack-ir`` spreads each copy's power over its M7 pins where the
+block's run is fed, takes each copy at 104.2 mA, and stands in for it.
+
+The block draws 72.9 mW on the workload at TT (R09) and the stack of eight
+583.9 mW (R10), both estimates.
+
+8. SRAM models
+==============
+
+The nine SRAMs are ASAP7 fakeram macros, listed below (Kakapo-LDPC
+specification, section 11.4).
+
+=================== ===== ================ ==================
+Macro               Count Size (um)        Power taken (mW)
+=================== ===== ================ ==================
+``fakeram7_64x256`` 4     33.25 x 46.80    3.0 each
+``fakeram_256x128`` 1     16.72 x 84.00    3.0
+``fakeram_256x64``  4     16.72 x 42.00    2.0 each
+=================== ===== ================ ==================
+
+The macros have a typical timing view only, which serves every corner. The
+constraints of both modes therefore derate them by 10% each way instead of
+the 5% on every other cell and net, and the sign-off requires that 10% on
+instances with only a typical view. Their simulation models stand in
+``sim/``, as ``signoff/kakapo.toml`` lists them. The macros have no layout,
+so the block's GDS holds them as black boxes. Their power is the assumed
+figure of the table (23 mW in all).
+
+Every figure on a path to or from an SRAM is therefore an estimate. So are
+the block's setup slack of +189.1 ps at SS and hold slack of +13.1 ps (R09) as
+far as their paths touch an SRAM, the block's power and every IR figure of
+section 7.2. The views' boundary arcs do not rest on the SRAMs, because every
+port is registered. The stack's sign-off in section 9 times the copies by
+those arcs alone, while the flat check also times the paths inside the
+copies.
+
+9. Timing of the stack
+======================
+
+9.1 Sign-off of eight copies
+----------------------------
+
+The stack's sign-off (``signoff/kakapo_stack.toml``) is the timing check of
+eight stacked instances. It takes ``kakapo`` as a macro with the block's
+abstract, GDS, Liberty views at SS, TT and FF and the block's sign-off
+report, which gives each copy's power. It times the copies by their views in
+``func`` and ``shift`` at every corner, with the ring and scan hops between
+them, against the stack's constraints of section 3.4. The results of R10 and
+of the project's flat check (R11) are listed below.
+
+========================================================== ==================== ======
+Figure                                                     Result               Run
+========================================================== ==================== ======
+setup slack, ``func``, SS                                  +124.1 ps            R10
+hold slack, worst (FF)                                     +19.9 ps             R10
+setup slack, ``shift``, SS                                 +362.1 ps            R10
+flat setup slack, ``func``, SS                             +169.9 ps            R11
+flat hold slack, FF                                        +13.5 ps             R11
+boundary slacks of the flat netlist against the views      within 4.9 ps        R11
+(624, three corners, 10 ps allowed)
+========================================================== ==================== ======
+
+``check-stack-flat`` times the routed stack twice at each corner and mode,
+once with the copies as their views and once flat, with the block's netlist
+and parasitics under each copy's instance path. It compares the slack of every
+bus between the stack and each copy (88 functional and 16 scan buses, setup
+and hold). The worst difference was ``u_dec7`` ``ch_data`` setup at FF.
+
+9.2 Repeating the check
+-----------------------
+
+The stack's flow and constraints read the views from ``build/kakapo/views``
+and the GDS from ``build/kakapo/final.gds``. The committed views equal the
+rebuilt ones (section 1.2), so a run on a fresh build uses the same views.
+The steps are listed below, in order.
+
+====================================== ==========================================================
+Command                                Result
+====================================== ==========================================================
+``make gds views``                     the block's layout, GDS and views in ``build/kakapo/``
+``make signoff-block``                 the block's sign-off report, which gives each copy's power
+``make stack-gds``                     the stack of eight from the views, ``build/kakapo_stack/``
+``make stack-power-sources``           the assumed bumps on the stack's M9 straps
+``make stack-signoff``                 the stack's sign-off in ``build/signoff_stack/``
+``make check-stack-flat``              flat timing against the views, three corners, both modes
+``make check-stack-ir``                the stack's share of the static drop
+====================================== ==========================================================
+
+The stack's constraints take the arrival file of the session's corner, named
+by the sign-off or by ``scripts/stack_timing.tcl``, and SS otherwise.
+``scripts/stack_timing.tcl`` adds the block's 1 ns crossing bounds, which lie
+inside the copies, to both of its runs. ``scripts/check_stack_flat.py`` fails
+on a flat setup slack below 0 at SS, a flat hold slack below 0 at SS or FF, a
+bus timed in one run only, and a boundary slack that differs from the views'
+by more than 10 ps.
+
+10. Open items
+==============
+
+The open items are listed below (Kakapo-LDPC README, section 3).
+Each failing sign-off item stands in ``signoff/pending`` with its figure.
+
+====================================== ==================================================================
+Item                                   State
+====================================== ==================================================================
+stack port buffers                     ``electrical`` fails in R10. 1,626 ports of the stack have no
+                                       buffer of the stack's own, and a buffer on each would take the
+                                       stack past its limit of 100 cells (it has 90). Each port enters
+                                       a port buffer inside its copy.
+stack IR drop                          ``ir`` 6.61% (VDD) and 5.58% (VSS) against 2% (R10), open with a
+                                       'tool:' reason. ``check-stack-ir`` stands in at 1.05% and 1.01%
+                                       (R11).
+stack mutants                          ``mutants`` 73.3% against 85% (R12), four survivors with no
+                                       functional effect and four that want tests the stack's testbench
+                                       lacks or that are not understood
+block mutant survivors                 four of 30 and one of 20 survive (R09)
+``scan_en`` setup arc of the views     within 9.2 ps of the block at SS against the 10 ps of
+                                       ``check-views`` (R11), the closest of 816 arcs
+``make signoff`` as one target         its steps ran one at a time in R09 to R11 and the target has not
+                                       been run whole from a clean checkout
+global-route overflow, block           44 tracks over the derated capacity on 43 gcell edges, all with
+                                       free tracks (R09), and detailed routing is clean
+scan path through the stack            timed, not simulated (section 6.1)
+====================================== ==================================================================
