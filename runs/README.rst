@@ -18,6 +18,10 @@ R09  full sign-off, SIGNOFF PASS  fc31f71 (tree)  +189.1    0         +13.1     
 R10  stack, full sign-off         90c8f83 (tree)  +124.1    0         +19.9      n/a       0    24 (stack)  ``r10_stack_signoff.rst``
 R11  own checks, both levels      90c8f83 (tree)  n/a       n/a       n/a        n/a       n/a  n/a         ``r11_own_checks.rst``
 R12  stack bench and mutants      347c723         n/a       n/a       n/a        n/a       n/a  n/a         ``r12_stack_mutants.rst``
+R13  stack port buffers, signoff  928246a (tree)  +133.6    0         +25.1      n/a       0    n/a         ``r13_stack_port_buffers.rst``
+R14  full sign-off, SIGNOFF PASS  dbad41c (tree)  +189.1    0         +13.1      44        0    11,168      ``r14_signoff_block_stack_ir.rst``
+R15  block east column, views     f51ec09         +199.3    0         +13.5      9         n/a  11,027      ``r15_block_east_column.rst``
+R16  make signoff, clean clone    c715fcb         +199.2    0         +13.0      n/a       0    11,027      ``r16_clean_signoff.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
