@@ -25,51 +25,71 @@ north. Their ring and scan chains pass from each copy to the next by
 abutment. Ports, packets and registers are given in the Kakapo-LDPC
 interface, and function and layout in the Kakapo-LDPC specification.
 
-The block gives SIGNOFF PASS in run R09 (commit fc31f71). The stack of eight
-has one full sign-off run, R10 (commit 90c8f83), which ends SIGNOFF FAIL with
-the items of section 10 open. Run R11 holds the project's own checks on the
-layouts of R09 and R10. Every figure below names the run that made it, and a
-figure that rests on the SRAMs' typical-only models is marked as an estimate
-(section 8).
+The block gives SIGNOFF PASS in run R16 (commit c715fcb), the first whole
+``make signoff`` from a clean checkout. That run rebuilt the block from
+synthesis on the floorplan of R15, whose east column of SRAMs is abutted
+from the south, signed it off, built the stack of eight from the block's
+views, signed the stack off and ran the project's own checks, which all
+passed. The stack ended SIGNOFF FAIL on one item only, its mutants, which
+met their bars but still had a pending row with nothing left to fail under
+it (section 10). That row has since been replaced by one row for each survivor,
+and no run of the stack's sign-off has followed. The stack's ``ir`` stays
+open with a 'tool:' reason (section 7.2). Every figure below names the run
+that made it, and a figure that rests on the SRAMs' typical-only models is
+marked as an estimate (section 8).
 
 1.2 Hand-off views
 ------------------
 
-The views that the integrator receives are listed below. The Liberty views and
-the arrival files exist once for each corner, SS (0.63 V, 100 C), TT (0.70 V,
-25 C) and FF (0.77 V, 0 C).
+The files that the integrator receives are listed below, as ``make
+handoff`` writes them into ``build/handoff/``. The Liberty views, the
+parasitics and the arrival files exist once for each corner, SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-=========================== ===================================== =====================================================
-View                        Committed copy                        Content
-=========================== ===================================== =====================================================
-GDS                         none                                  routed block merged with the kit's cell layouts, the
+================================ ================================ =====================================================
+File in ``build/handoff/``       Committed copy                   Content
+================================ ================================ =====================================================
+``kakapo.gds``                   none                             routed block merged with the kit's cell layouts, the
                                                                   SRAMs as black boxes
-LEF abstract                ``views/kakapo.lef``                  outline, signal pins on M4 and M5, VDD and VSS on
-                                                                  M7, obstructions on M1 to M7
-Liberty, SS, TT and FF      ``views/kakapo_ss.lib`` and the       timing model of one corner each (libraries
-                            TT and FF files                       ``kakapo_ss``, ``kakapo_tt``, ``kakapo_ff``)
-netlist                     none                                  routed Verilog netlist of the block
-SPEF, one a corner          none                                  extracted parasitics of the routed block
-SDC, one a mode             ``views/kakapo.sdc`` (``func``)       the block's constraints of ``func`` and ``shift``
-pin order                   ``views/kakapo_pins.csv``             edge, place along the edge, layer and centre of
+``kakapo.lef``                   ``views/kakapo.lef``             abstract: outline, signal pins on M4 and M5, VDD and
+                                                                  VSS on M7, obstructions on M1 to M7
+``kakapo_ss.lib``,               ``views/kakapo_ss.lib``,         timing view of one corner each (libraries
+``kakapo_tt.lib``,               ``views/kakapo_tt.lib``,         ``kakapo_ss``, ``kakapo_tt``, ``kakapo_ff``)
+``kakapo_ff.lib``                ``views/kakapo_ff.lib``
+``kakapo.v``                     none                             routed Verilog netlist of the block
+``kakapo_ss.spef``,              none                             extracted parasitics of the routed block, the same
+``kakapo_tt.spef``,                                               extraction in all three files
+``kakapo_ff.spef``
+``kakapo_func.sdc``,             none                             the block's constraints of each mode, written from
+``kakapo_shift.sdc``                                              the routed block at SS
+``kakapo_pins.csv``              ``views/kakapo_pins.csv``        edge, place along the edge, layer and centre of
                                                                   every signal pin
-mean clock arrival          ``views/kakapo_ss_arrival.tcl`` and   mean arrival of ``clk_core`` and ``clk_ring`` at
-                            the TT and FF files                   the block's registers, ps
-=========================== ===================================== =====================================================
+``kakapo_ss_arrival.tcl``,       ``views/kakapo_ss_arrival.tcl``, mean arrival of ``clk_core`` and ``clk_ring`` at
+``kakapo_tt_arrival.tcl``,       ``views/kakapo_tt_arrival.tcl``, the block's registers, ps
+``kakapo_ff_arrival.tcl``        ``views/kakapo_ff_arrival.tcl``
+none                             ``views/kakapo.sdc``             the constraints from which the Liberty views are
+                                                                  written (section 1.3)
+================================ ================================ =====================================================
 
-``make handoff`` builds every view into ``build/handoff/``, and the README
-lists the files. The layout run writes the views into ``build/kakapo/views``
-(``make gds views``), and ``make commit-views`` copies the committed ones into
-``views/``. The sign-off's rebuilt check holds each committed view equal to
-the rebuilt one (9 of 9 items on the views written again from R09's layout at
-commit 09ecaa1). The GDS, the netlist and the SPEF are not committed and come
-from a build. ASAP7 has one set of extraction rules, so the parasitics are
-the same at every corner.
+The layout run (``make gds views``) writes the GDS, the parasitics, the
+views and the netlist under ``build/kakapo/``, ``make commit-views`` copies
+the nine committed files into ``views/``, and ``make handoff`` writes the
+two constraint files and gathers the rest. The committed views were written
+from the layout of R15. R16 rebuilt that layout from a clean checkout, and
+the sign-off's rebuilt check found every committed view equal to the one
+that R16 built. The GDS, the netlist, the parasitics and the hand-off
+constraints are not committed and come from a build. ASAP7 has one set of
+extraction rules, so the parasitics are the same at every corner.
 
-The committed ``views/kakapo.sdc`` holds the functional constraints as the
-timer writes them from the routed block at SS, with each port delay given
-against a register clock pin inside the block. The source constraints of both
-modes are ``constraints/kakapo_func.sdc`` and ``constraints/kakapo_shift.sdc``.
+The hand-off constraints of ``func`` and ``shift`` are the source
+constraints (``constraints/kakapo_func.sdc`` and
+``constraints/kakapo_shift.sdc``) as the timer writes them from the routed
+block at SS, with each port delay given against a register clock pin inside
+the block, so they read without the scripts that the source constraints
+call. The committed ``views/kakapo.sdc`` is written the same way in the
+session that writes the SS view, from the functional constraints with the
+view's two changes of section 1.3. It is therefore no substitute for the
+hand-off constraints.
 
 1.3 Timing views
 ----------------
@@ -81,9 +101,16 @@ every arc from a port, and ``scan_en`` is left free, so that the view holds
 the scan arcs of ``shift`` as well. ``test_mode`` stays at 0. The setup and
 hold arcs carry the block's 5% derates and the clock-to-output arcs do not, so
 the level above applies a 5% late cell derate to them (Kakapo-LDPC
-specification, section 12). Each view has 816 boundary arcs, which agree with
-the routed block within 9.2 ps at worst (``scan_en`` setup at SS) against the
-10 ps that the project allows (``check-views``, R11).
+specification, section 12).
+
+Each view has 816 boundary arcs. ``check-views`` times the routed block at
+each corner with a 10 ps transition and a 23.04 fF load, puts the 5% late
+derate on the views' delay arcs, and takes as endpoints of each clock its
+registers and the enables of its clock gates. The gates belong among the
+endpoints because a gate is clocked ahead of the registers. The worst
+``scan_en`` setup path ends at a gate clocked about 90 ps early, and its
+enable check sets that view arc at SS (R15). Every arc agreed with the
+routed block within 1.1 ps against the 10 ps that the project allows (R16).
 
 2. Outline and pins
 ===================
@@ -101,7 +128,9 @@ core margin of 1.08 um on every side (Kakapo-LDPC specification, section
 The signal pins are listed below by edge. Each is a 0.024 x 0.084 um shape at
 the die edge, and its exact place is given in ``views/kakapo.lef`` and in
 ``views/kakapo_pins.csv``. The pin file orders the pins west to east on the
-south and north edges and south to north on the west and east edges.
+south and north edges and south to north on the west and east edges. The
+spans below are those of the committed pin order, written from the layout
+of R15.
 
 ====== ======================================================= ===== ===== ==========================
 Edge   Pins, in order                                          Count Layer Span (um)
@@ -109,7 +138,7 @@ Edge   Pins, in order                                          Count Layer Span 
 west   ``ch_valid``, ``ch_ready``, ``ch_data[0:127]``          130   M4    y 93.180 to 142.716
 west   ``rst_ring_n``, ``clk_ring``, ``clk_core``,             6     M4    y 144.108 to 149.628
        ``rst_core_n``, ``test_mode``, ``scan_en``
-east   ``dec_ready``, ``dec_valid``, ``dec_last``,             67    M4    y 102.828 to 153.516
+east   ``dec_ready``, ``dec_valid``, ``dec_last``,             67    M4    y 235.356 to 286.044
        ``dec_data[0:63]``
 south  ``scan_in[0:7]``, ``ring_in_valid``,                    25    M5    x 41.148 to 105.708
        ``ring_in_data[0:7]``, ``scan_in[15]``,
@@ -155,32 +184,47 @@ The stack is built from the block's views by ``make stack-gds``
 =============================== ==============================================================
 Item                            Value
 =============================== ==============================================================
-die                             167.616 x 2354.4 um (R10)
-strips, west and east           10.368 um each, the rows of the stack's cells
-margin, south and north         2.16 um, so the end copies' ring and scan pins get a routed wire
+die                             167.616 x 2354.4 um (394,640 um\ :sup:`2`, R16)
+core                            the whole die, with rows only in the strips and margins
+strips, west and east           10.368 um each, the rows stopping 2 um short of the copies'
+                                west and east edges
+margins, south and north        2.16 um each, the rows stopping one row (0.27 um) short of
+                                ``u_dec0``'s south and ``u_dec7``'s north edges
 copy ``u_decK``                 lower left corner at (10.368, 2.16 + 293.76 K) um, ``R0``
-cells of the stack              90 (R10), a spine of 15 buffers for each of six shared nets
-stack signal layers             M2 to M6
+cells of the stack              1,716 (R16): 1,626 port buffers (``BUFx4f``) and 90 spine
+                                buffers (``BUFx12f``), 15 for each of six shared nets
+stack signal layers             M2 to M6, the clock spines on M5 and M6
 =============================== ==============================================================
 
 The copies abut from south to north with no gap, so ``scan_out`` and
 ``ring_out_*`` of ``u_decK`` meet ``scan_in`` and ``ring_in_*`` of
-``u_dec(K+1)``. The stack's ``ring_in_*`` and ``scan_in`` pins lie on the
-south edge at the x offsets of ``u_dec0``'s pins plus the strip width, and
-``ring_out_*`` and ``scan_out`` on the north edge above ``u_dec7``'s. Each
-channel pin of ``chK_*`` lies on the west edge at the height of its pin on
-``u_decK``, and each pin of ``decK_*`` on the east edge likewise, so a
-straight wire on M4 crosses the strip. The six shared pins sit at mid-height
+``u_dec(K+1)``. Every port of the stack that serves one copy pin lies on the
+die edge in line with that pin. Each channel pin of ``chK_*`` lies on the
+west edge at the height of its pin on ``u_decK`` and each pin of ``decK_*``
+on the east edge likewise, both on M4. The stack's ``ring_in_*`` and
+``scan_in`` pins lie on the south edge at the x offsets of ``u_dec0``'s
+pins plus the strip width, and ``ring_out_*`` and ``scan_out`` on the north
+edge above ``u_dec7``'s, all on M5. The six shared pins sit at mid-height
 of the west edge between ``u_dec3`` and ``u_dec4``, 0.96 um apart on M4,
 where the spine of each shared net starts.
+
+Each of those 1,626 ports has a buffer of the stack's own in the row of its
+copy pin, beside the copy's edge, so the port sees one buffer input and
+only the short wire from the buffer hangs on the copy pin. The buffers of
+the channel ports stand in the west strip, those of the decoded ports in
+the east strip, and those of the ring and scan ports of ``u_dec0`` and
+``u_dec7`` in the south and north margins. The placement script finds each
+port's copy pin by query and puts the buffer at the pin's height or x
+offset. The port stage, from a stack port through its buffer to the copy
+pin, is reserved in the stack's budgets (section 3.4).
 
 The shared nets (``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
 ``test_mode``, ``scan_en``) reach the copies through balanced spines in the
 west strip. Each spine pairs the copies from south to north and puts a
 buffer midway between each pair, so that every copy sees the same number of
 buffers and the same length of wire, with a repeater at least every 200 um.
-The channel and decoded ports of the stack's layout of R10 run to the copies'
-pins without buffers of the stack's own (section 10).
+The clock spines use ``BUFx12f_ASAP7_75t_SL`` and the other four
+``BUFx12f_ASAP7_75t_L``.
 
 3. Port budgets and clock arrival
 =================================
@@ -221,25 +265,30 @@ synchronizers and keep the 4.0 ns of every port.
 
 The views' budgets count from the mean clock arrival at the block's
 registers, which the layout run writes beside the views for each corner. The
-values of R09's layout, as the committed arrival files hold them, are listed
-below. They are measured behind the clock pin, without the constraints'
-driving cell.
+values of R15's layout, as the committed arrival files hold them, are listed
+below.
 
 ============ ======== ======== ========
 Clock        SS (ps)  TT (ps)  FF (ps)
 ============ ======== ======== ========
-``clk_core`` 196.3    151.8    128.2
-``clk_ring`` 184.6    144.9    123.9
+``clk_core`` 196.4    152.7    129.7
+``clk_ring`` 164.2    129.3    110.9
 ============ ======== ======== ========
+
+The arrival files are measured behind the clock pin, without the
+constraints' driving cell. The sign-off's own clock latency includes that
+cell (227 ps mean at SS in R09, on the layout before R15).
 
 3.3 Clock balancing
 -------------------
 
 Each copy's trees hold their insertion delay at or below 350 ps and their
 skew at or below 80 ps, on ``clk_core`` and on ``clk_ring`` alike
-(Kakapo-LDPC specification, section 10.4). The measured figures at each
-corner are listed below (``check-clock-tree``, R11, with the derates off, at
-every register and SRAM clock pin).
+(Kakapo-LDPC specification, section 10.4). The figures at each corner are
+listed below as ``check-clock-tree`` measured them in R11 on the layout of
+R09, with the derates off, at every register and SRAM clock pin. R16 ran the
+same check on the layout of R15, and it passed both limits at every corner,
+but the run's record keeps no figure from it.
 
 ============ ====== ================ ===========
 Clock        Corner Insertion, max   Skew
@@ -253,8 +302,8 @@ Clock        Corner Insertion, max   Skew
 limit               350 ps           80 ps
 ============ ====== ================ ===========
 
-The clock skew at the port registers is 11.3 ps against the sign-off's 5% of
-the period or 30 ps (R09).
+The block's sign-off measured a clock skew of 23 ps over all registers
+(R09, on the layout before R15).
 
 The copies are identical, so each adds the same insertion delay behind its
 clock pin. The chip therefore balances its clock to the eight copies' clock
@@ -265,8 +314,8 @@ with constraints that count each port's budget from its copy's clock pin plus
 the block's mean arrival. The spine's latency is about 400 ps at SS (401 ps in
 R08). Its derates of 5% each way put a pin's early arrival about 40 ps before
 its late one, and the stack's hold budgets carry those 40 ps. The pin-to-pin
-skew of the spine is not recorded as a figure. The stack's timing
-run (R10) carries it in the real arrivals at every copy.
+skew of the spine is not recorded as a figure. The stack's sign-off (R16)
+carries it in the real arrivals at every copy.
 
 Skew between copies does not threaten the hops between them. ``ring_out_*``
 and ``scan_out`` are launched on the falling edge through a negative-level
@@ -281,33 +330,46 @@ at the registers of the copy that a port serves (Kakapo-LDPC specification,
 section 12). Because a copy's registers sit behind its Liberty view, the
 stack's constraints give each budget from the copy's clock pin and add the
 block's mean arrival of the session's corner (``set_copy_budget`` in
-``constraints/kakapo_stack_copies.tcl``). The budgets of the stack's layout of
-R10, which has no buffer of its own on the channel and decoded ports, are
-listed below. *mean* is the arrival of section 3.2 for the port's clock.
+``constraints/kakapo_stack_copies.tcl``). Each budget is also the block's
+less the port stage, the buffer and wires between a stack port and its copy
+pin (section 2.4). ``make stack-port-stage`` reports the slowest stage of
+each group of ports at SS with the late derate. Its worst figures and the
+reserves that the stack's constraints take for them are listed below.
+
+========= ======================= =========
+Direction Slowest port stage      Reserve
+========= ======================= =========
+input     73.5 ps (R15)           80 ps
+output    40.0 ps (R15,           50 ps
+          ``dec0_data[8]``)
+========= ======================= =========
+
+The stack's budgets are listed below. *mean* is the arrival of section 3.2
+for the port's clock.
 
 ================================== ========================================== ==============================
 Port                               Setup side, from the copy's clock pin      Hold side, from the copy's pin
 ================================== ========================================== ==============================
-``chK_data``, ``chK_valid`` in     490 ps + *mean*                            *mean* + 40 ps
-``chK_ready`` out                  490 ps - *mean*                            40 ps - *mean*
-``decK_ready`` in                  545 ps + *mean*                            *mean* + 40 ps
-``decK_data``, ``decK_last``,      545 ps - *mean*                            40 ps - *mean*
+``chK_data``, ``chK_valid`` in     420 ps + *mean*                            *mean* + 40 ps
+``chK_ready`` out                  450 ps - *mean*                            40 ps - *mean*
+``decK_ready`` in                  475 ps + *mean*                            *mean* + 40 ps
+``decK_data``, ``decK_last``,      505 ps - *mean*                            40 ps - *mean*
 ``decK_valid`` out
-``ring_in_*``, ``scan_in[15]``     4.0 ns from *mean* at ``u_dec0``           as above
-``ring_out_*``, ``scan_out[15]``   4.0 ns from *mean* at ``u_dec7``           as above
-``scan_in[0:14]`` in ``func``      500 ps from *mean* at ``u_dec0``           as above
-``scan_out[0:14]`` in ``func``     250 ps, with the paths to the port false   false as well
+``ring_in_*``, ``scan_in[15]``     3.92 ns from *mean* at ``u_dec0``          as above
+``ring_out_*``, ``scan_out[15]``   3.95 ns from *mean* at ``u_dec7``          as above
+``scan_in[0:14]`` in ``func``      420 ps from *mean* at ``u_dec0``           as above
+``scan_out[0:14]`` in ``func``     200 ps, with the paths to the port false   false as well
 every port in ``shift``            4.0 ns, the shared inputs from ``u_dec0``  as above
 ================================== ========================================== ==============================
 
-The channel and decoded budgets are the block's less 10 ps for the wire
-across the strip. At SS, for example, ``chK_data`` is given 686.3 ps of input
-delay from ``u_decK``'s clock pin for setup and 236.3 ps for hold. In
+At SS, for example, ``chK_data`` is given 616.4 ps of input delay from
+``u_decK``'s clock pin for setup and 236.4 ps for hold, with the arrival of
+R15. In ``shift`` every port keeps 4.0 ns with no port stage taken off. In
 ``func`` the paths to the stack's ``scan_out`` ports are false, because the
 gate at the end of each chain in ``u_dec7`` holds them at 0 while
 ``scan_en`` is 0, which the copy's view cannot show. The stack's testbench
-checks that every ``scan_out`` stays 0 in that state. The hops between copies
-stay timed.
+checks that every ``scan_out`` stays 0 in that state. The hops between
+copies stay timed.
 
 4. Resets
 =========
@@ -397,7 +459,7 @@ later than the 4.0 ns that the block's input budget assumes. Because
 slack (both estimates, Kakapo-LDPC specification, section 10.2). A timing
 session of the project on the stack's first layout measured the ring hops at
 +4408 ps setup and +5087 ps hold at SS (R08, on views older than R06). The
-stack's full sign-off times them with the real arrivals (R10).
+stack's full sign-off times them with the real arrivals (R16).
 
 5.2 Hop-count addressing
 ------------------------
@@ -451,11 +513,12 @@ all 16                  12,753 (R11)    102,024
 
 The lengths through eight copies are eight times the block's. ``check-scan``
 flushed all 16 chains of the block through their lockup latches and gates,
-and every pattern came out after exactly the chain's length (R11), so the
-latch adds no shift cycle. The scan path through the stack is not simulated,
+and every pattern came out after exactly the chain's length (R11, on the
+layout of R09), so the latch adds no shift cycle. R16 passed the same check
+on the layout of R15, and its record keeps no chain length. The scan path through the stack is not simulated,
 because the block's RTL drives ``scan_out`` to 0 until the chains are
-stitched in layout. It is timed in both modes by the stack's sign-off (R10)
-and by ``check-stack-flat`` in ``shift`` (R11).
+stitched in layout. It is timed in both modes by the stack's sign-off and
+by ``check-stack-flat`` in ``shift`` (R16).
 
 6.2 Chaining and shift
 ----------------------
@@ -490,8 +553,11 @@ chip M8 straps               horizontal, 1.6 um, VDD at 10 um and VSS at 30 um i
 chip M9 straps               vertical pairs of 1.6 um straps 2.0 um apart, 19.656 um pitch,
                              from the south edge of the stack to the north edge
 bumps (assumed)              every 40 um along each M9 strap, 16 um pads
-stack strips                 one M7 pair under each strip's M9 pair, joined by M8 pairs
-                             every 20 um
+stack strips                 M1 and M2 rails in the rows, two M5 pairs and M6 straps at a
+                             5.4 um pitch, one M7 pair under each strip's M9 pair, joined by
+                             M8 pairs every 20 um
+stack margins                M1 and M2 rails only, which reach the strips at both ends, and no
+                             M5, which would cross the ring and scan pins
 ============================ ==================================================================
 
 The block's IR run is fed only where its M7 straps cross those M8 straps, so
@@ -510,22 +576,27 @@ assumed power and are estimates.
 =============================================== ======= ========================= ======
 Share                                           Limit   Measured                  Run
 =============================================== ======= ========================= ======
-block, VDD                                      1%      0.71%                     R09
-stack, sign-off ``ir``                          2%      6.61% (VDD), 5.58% (VSS), R10
+block, VDD                                      1%      0.71%                     R14
+stack, sign-off ``ir``                          2%      6.56% (VDD), 5.54% (VSS), R16
                                                         open
-stack, ``check-stack-ir``                       2%      1.053% (VDD, 7.37 mV),    R11
-                                                        1.014% (VSS, 7.10 mV)
+stack, ``check-stack-ir``                       2%      1.045% (VDD, 7.32 mV),    R16
+                                                        1.006% (VSS, 7.04 mV)
 =============================================== ======= ========================= ======
+
+The block's figure is that of the layout of R09, which R14 built again. The
+block's ``ir`` passed again in R16 on the layout of R15, and the run's
+record keeps no figure from it.
 
 The sign-off's ``ir`` at the stack stays open with a 'tool:' reason. Its
 solver draws each copy's power from the copy's M7 pins on the copy's
 mid-height row, so its figure holds the copies' own M7 drop as well as the
-stack's share, with each copy's current bunched on that row. The project's
-``check-stack-ir`` spreads each copy's power over its M7 pins where the
-block's run is fed, takes each copy at 104.2 mA, and stands in for it.
+stack's share, with each copy's current bunched on that row. The sign-off
+read 6.61% and 5.58% in R10 and R14. The project's ``check-stack-ir``
+spreads each copy's power over its M7 pins where the block's run is fed,
+takes each copy at 103.4 mA (R16), and stands in for it.
 
-The block draws 72.9 mW on the workload at TT (R09) and the stack of eight
-583.9 mW (R10), both estimates.
+The block draws 72.41 mW on the workload at TT and the stack of eight
+579.67 mW (R16), both estimates.
 
 8. SRAM models
 ==============
@@ -550,12 +621,13 @@ so the block's GDS holds them as black boxes. Their power is the assumed
 figure of the table (23 mW in all).
 
 Every figure on a path to or from an SRAM is therefore an estimate. So are
-the block's setup slack of +189.1 ps at SS and hold slack of +13.1 ps (R09) as
-far as their paths touch an SRAM, the block's power and every IR figure of
-section 7.2. The views' boundary arcs do not rest on the SRAMs, because every
-port is registered. The stack's sign-off in section 9 times the copies by
-those arcs alone, while the flat check also times the paths inside the
-copies.
+the block's worst setup slack of +199.2 ps and hold slack of +13.0 ps (R16)
+as far as their paths touch an SRAM, the power of the block and of the
+stack, and every IR figure of section 7.2. The views' boundary arcs do not
+rest on the SRAMs, because every port is registered. The stack's sign-off in
+section 9 times the copies by those arcs alone, while the flat check also
+times the paths inside the copies, so its flat slacks are estimates in the
+same way.
 
 9. Timing of the stack
 ======================
@@ -567,19 +639,20 @@ The stack's sign-off (``signoff/kakapo_stack.toml``) is the timing check of
 eight stacked instances. It takes ``kakapo`` as a macro with the block's
 abstract, GDS, Liberty views at SS, TT and FF and the block's sign-off
 report, which gives each copy's power. It times the copies by their views in
-``func`` and ``shift`` at every corner, with the ring and scan hops between
-them, against the stack's constraints of section 3.4. The results of R10 and
-of the project's flat check (R11) are listed below.
+``func`` and ``shift`` at every corner, together with the port buffers and
+the ring and scan hops between the copies, against the stack's constraints
+of section 3.4. The results of R16 and of the project's flat check in the
+same run are listed below. The flat slacks are estimates as far as their
+paths touch an SRAM (section 8).
 
 ========================================================== ==================== ======
 Figure                                                     Result               Run
 ========================================================== ==================== ======
-setup slack, ``func``, SS                                  +124.1 ps            R10
-hold slack, worst (FF)                                     +19.9 ps             R10
-setup slack, ``shift``, SS                                 +362.1 ps            R10
-flat setup slack, ``func``, SS                             +169.9 ps            R11
-flat hold slack, FF                                        +13.5 ps             R11
-boundary slacks of the flat netlist against the views      within 4.9 ps        R11
+setup slack, worst mode and corner                         +100.9 ps            R16
+hold slack, worst mode and corner                          +28.5 ps             R16
+flat setup slack, ``func``, SS                             +239.6 ps            R16
+flat hold slack, ``func``, FF                              +13.5 ps             R16
+boundary slacks of the flat netlist against the views      -2.4 to +4.9 ps      R16
 (624, three corners, 10 ps allowed)
 ========================================================== ==================== ======
 
@@ -587,7 +660,7 @@ boundary slacks of the flat netlist against the views      within 4.9 ps        
 once with the copies as their views and once flat, with the block's netlist
 and parasitics under each copy's instance path. It compares the slack of every
 bus between the stack and each copy (88 functional and 16 scan buses, setup
-and hold). The worst difference was ``u_dec7`` ``ch_data`` setup at FF.
+and hold).
 
 9.2 Repeating the check
 -----------------------
@@ -595,7 +668,12 @@ and hold). The worst difference was ``u_dec7`` ``ch_data`` setup at FF.
 The stack's flow and constraints read the views from ``build/kakapo/views``
 and the GDS from ``build/kakapo/final.gds``. The committed views equal the
 rebuilt ones (section 1.2), so a run on a fresh build uses the same views.
-The steps are listed below, in order.
+``make signoff`` runs every level from a clean checkout, as in R16: the
+block's layout and views, ``make signoff-block``, ``make stack-gds``, ``make
+stack-power-sources``, ``make stack-signoff`` and then every one of the
+project's own checks (``make checks``). A step that fails does not stop the
+others, and the target fails at the end. The steps can also be run one at a
+time, as listed below in order.
 
 ====================================== ==========================================================
 Command                                Result
@@ -605,9 +683,15 @@ Command                                Result
 ``make stack-gds``                     the stack of eight from the views, ``build/kakapo_stack/``
 ``make stack-power-sources``           the assumed bumps on the stack's M9 straps
 ``make stack-signoff``                 the stack's sign-off in ``build/signoff_stack/``
+``make stack-port-stage``              the slowest port stage of each group of ports at SS
+``make check-views``                   the views' boundary arcs against the routed block
 ``make check-stack-flat``              flat timing against the views, three corners, both modes
 ``make check-stack-ir``                the stack's share of the static drop
 ====================================== ==========================================================
+
+``make stack-early`` runs the stack's early sign-off on its synthesized
+netlist, as CI does. Where the block has not been built, it copies the
+committed views into ``build/kakapo/views``, which they equal.
 
 The stack's constraints take the arrival file of the session's corner, named
 by the sign-off or by ``scripts/stack_timing.tcl``, and SS otherwise.
@@ -620,28 +704,45 @@ by more than 10 ps.
 10. Open items
 ==============
 
-The open items are listed below (Kakapo-LDPC README, section 3).
-Each failing sign-off item stands in ``signoff/pending`` with its figure.
+The open items are listed below (Kakapo-LDPC README, section 3). Every
+sign-off item that is not met stands in ``signoff/pending`` with its reason,
+and the first three rows hold all of those entries.
 
 ====================================== ==================================================================
 Item                                   State
 ====================================== ==================================================================
-stack port buffers                     ``electrical`` fails in R10. 1,626 ports of the stack have no
-                                       buffer of the stack's own, and a buffer on each would take the
-                                       stack past its limit of 100 cells (it has 90). Each port enters
-                                       a port buffer inside its copy.
-stack IR drop                          ``ir`` 6.61% (VDD) and 5.58% (VSS) against 2% (R10), open with a
-                                       'tool:' reason. ``check-stack-ir`` stands in at 1.05% and 1.01%
-                                       (R11).
-stack mutants                          ``mutants`` 73.3% against 85% (R12), four survivors with no
-                                       functional effect and four that want tests the stack's testbench
-                                       lacks or that are not understood
-block mutant survivors                 four of 30 and one of 20 survive (R09)
-``scan_en`` setup arc of the views     within 9.2 ps of the block at SS against the 10 ps of
-                                       ``check-views`` (R11), the closest of 816 arcs
-``make signoff`` as one target         its steps ran one at a time in R09 to R11 and the target has not
-                                       been run whole from a clean checkout
-global-route overflow, block           44 tracks over the derated capacity on 43 gcell edges, all with
-                                       free tracks (R09), and detailed routing is clean
+stack IR drop                          ``ir`` 6.56% (VDD) and 5.54% (VSS) against 2% (R16), open with a
+                                       'tool:' reason, because the solver bunches each copy's current on
+                                       the copy's mid-height row of M7 pins (section 7.2).
+                                       ``check-stack-ir`` stands in at 1.045% and 1.006% (R16), both
+                                       estimates.
+block mutant survivors                 mutants 7, 12, 21 and 108 of R14's draw change no output, and
+                                       each has its own entry. Mutant 7 opens the decision clock gate
+                                       more often, and mutant 12 adds writes of zero sums to sum bank 0
+                                       during a channel load. Mutant 21 holds the word clock gate open
+                                       while the block is idle, which changes only idle power, and the
+                                       specification gives no schedule for that gate to assert against.
+                                       Mutant 108 lets the parity register of lane 24 toggle between
+                                       its handover and its next reload.
+stack mutant survivors                 mutants 4, 11, 14 and 23 and control mutant 106 of R16's draw
+                                       change no output of the stack's testbench, and each has its own
+                                       entry. Mutants 11 and 106 hold an SRAM read enable at 1 (copy
+                                       7's ``u_ram_esa``, copy 1's channel SRAM), and mutant 14 holds
+                                       copy 3's weight-count clock gate open. An assertion on the
+                                       copies' SRAM and gate enables against the specification's access
+                                       schedule would see these three, and the stack's testbench has
+                                       none yet. The decoder corrects mutant 23 (bit 2 of one message
+                                       register of copy 5) on every word that the testbench gives that
+                                       copy, and a word near the code's correction limit on copy 5,
+                                       with its iteration count compared, is not yet written. Mutant 4
+                                       lets copy 1's ring node load its held request registers with a
+                                       request that it drops in a core reset, as specified, and the
+                                       next launch reloads them before the core reads them.
+                                       The mutants reached 86.7% of all and 95.0% of control mutants
+                                       against bars of 85% and 70% (R16), and no sign-off run of the
+                                       stack has yet judged the entries for each survivor.
+SRAM models                            the SRAMs have a typical timing view only, derated by 10% at
+                                       every corner, and an assumed power, so every figure on an SRAM
+                                       path, the power and the IR figures are estimates (section 8)
 scan path through the stack            timed, not simulated (section 6.1)
 ====================================== ==================================================================

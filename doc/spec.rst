@@ -652,7 +652,8 @@ M7 pins, where the block's own run is fed, so the two shares add up. At
 three M9 pairs over each copy and straps that stopped at the last M8 strap,
 that share came to 3.4% (VDD) and 6.6% (VSS) with each copy's power drawn
 evenly over its M7 pins; the pitch and the full-length straps brought it
-to 1.1% and 1.0% (run R10).
+to 1.1% and 1.0% (run R10), and 1.05% and 1.01% with the port buffers in
+(run R16), both estimates.
 
 10. Timing budgets
 ==================
