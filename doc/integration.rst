@@ -25,18 +25,15 @@ north. Their ring and scan chains pass from each copy to the next by
 abutment. Ports, packets and registers are given in the Kakapo-LDPC
 interface, and function and layout in the Kakapo-LDPC specification.
 
-The block gives SIGNOFF PASS in run R16 (commit c715fcb), the first whole
-``make signoff`` from a clean checkout. That run rebuilt the block from
-synthesis on the floorplan of R15, whose east column of SRAMs is abutted
-from the south, signed it off, built the stack of eight from the block's
-views, signed the stack off and ran the project's own checks, which all
-passed. The stack ended SIGNOFF FAIL on one item only, its mutants, which
-met their bars but still had a pending row with nothing left to fail under
-it (section 10). That row has since been replaced by one row for each survivor,
-and no run of the stack's sign-off has followed. The stack's ``ir`` stays
-open with a 'tool:' reason (section 7.2). Every figure below names the run
-that made it, and a figure that rests on the SRAMs' typical-only models is
-marked as an estimate (section 8).
+Release 1.0 is commit 947e583. Its ``make signoff`` from a clean checkout
+(run R17) rebuilt the block from synthesis on the floorplan of R15, whose
+east column of SRAMs is abutted from the south, and gave SIGNOFF PASS on
+the block, also with the release bars (R18). It then built the stack of
+eight from the block's views and gave SIGNOFF OPEN on the stack, with every
+check passed but ``ir``, and the project's own checks all passed. The
+stack's ``ir`` stays open with a 'tool:' reason (section 7.2). Every
+figure below names the run that made it, and a figure that rests on the
+SRAMs' typical-only models is marked as an estimate (section 8).
 
 1.2 Hand-off views
 ------------------
@@ -277,7 +274,7 @@ Clock        SS (ps)  TT (ps)  FF (ps)
 
 The arrival files are measured behind the clock pin, without the
 constraints' driving cell. The sign-off's own clock latency includes that
-cell (227 ps mean at SS in R09, on the layout before R15).
+cell (227.0 ps mean at SS in R17).
 
 3.3 Clock balancing
 -------------------
@@ -285,25 +282,24 @@ cell (227 ps mean at SS in R09, on the layout before R15).
 Each copy's trees hold their insertion delay at or below 350 ps and their
 skew at or below 80 ps, on ``clk_core`` and on ``clk_ring`` alike
 (Kakapo-LDPC specification, section 10.4). The figures at each corner are
-listed below as ``check-clock-tree`` measured them in R11 on the layout of
-R09, with the derates off, at every register and SRAM clock pin. R16 ran the
-same check on the layout of R15, and it passed both limits at every corner,
-but the run's record keeps no figure from it.
+listed below as ``check-clock-tree`` measured them in R17, with the derates
+off, at every register and SRAM clock pin.
 
 ============ ====== ================ ===========
 Clock        Corner Insertion, max   Skew
 ============ ====== ================ ===========
-``clk_core`` SS     246.9 ps         22.9 ps
-``clk_core`` TT     185.4 ps         16.9 ps
-``clk_core`` FF     153.5 ps         18.0 ps
-``clk_ring`` SS     225.7 ps         15.9 ps
-``clk_ring`` TT     172.6 ps         12.4 ps
-``clk_ring`` FF     144.8 ps         11.6 ps
+``clk_core`` SS     248.5 ps         24.7 ps
+``clk_core`` TT     190.4 ps         21.5 ps
+``clk_core`` FF     161.1 ps         21.3 ps
+``clk_ring`` SS     213.5 ps         16.9 ps
+``clk_ring`` TT     160.4 ps         11.2 ps
+``clk_ring`` FF     132.6 ps         8.8 ps
 limit               350 ps           80 ps
 ============ ====== ================ ===========
 
-The block's sign-off measured a clock skew of 23 ps over all registers
-(R09, on the layout before R15).
+The block's sign-off measured a mean clock latency of 227.0 ps at SS, a
+clock skew of 24.6 ps over all registers and 15.8 ps at the port registers
+(R17).
 
 The copies are identical, so each adds the same insertion delay behind its
 clock pin. The chip therefore balances its clock to the eight copies' clock
@@ -314,7 +310,7 @@ with constraints that count each port's budget from its copy's clock pin plus
 the block's mean arrival. The spine's latency is about 400 ps at SS (401 ps in
 R08). Its derates of 5% each way put a pin's early arrival about 40 ps before
 its late one, and the stack's hold budgets carry those 40 ps. The pin-to-pin
-skew of the spine is not recorded as a figure. The stack's sign-off (R16)
+skew of the spine is not recorded as a figure. The stack's sign-off (R17)
 carries it in the real arrivals at every copy.
 
 Skew between copies does not threaten the hops between them. ``ring_out_*``
@@ -576,16 +572,15 @@ assumed power and are estimates.
 =============================================== ======= ========================= ======
 Share                                           Limit   Measured                  Run
 =============================================== ======= ========================= ======
-block, VDD                                      1%      0.71%                     R14
+block, VDD                                      1%      0.71% (4.97 mV)           R17
 stack, sign-off ``ir``                          2%      6.56% (VDD), 5.54% (VSS), R16
                                                         open
 stack, ``check-stack-ir``                       2%      1.045% (VDD, 7.32 mV),    R16
                                                         1.006% (VSS, 7.04 mV)
 =============================================== ======= ========================= ======
 
-The block's figure is that of the layout of R09, which R14 built again. The
-block's ``ir`` passed again in R16 on the layout of R15, and the run's
-record keeps no figure from it.
+The block's figure is that of the layout of R15, as R17 built it again
+from a clean checkout (0.71% in R14 on the layout of R09 as well).
 
 The sign-off's ``ir`` at the stack stays open with a 'tool:' reason. Its
 solver draws each copy's power from the copy's M7 pins on the copy's
@@ -704,7 +699,7 @@ by more than 10 ps.
 10. Open items
 ==============
 
-The open items are listed below (Kakapo-LDPC README, section 3). Every
+The open items are listed below (Kakapo-LDPC README, section 4). Every
 sign-off item that is not met stands in ``signoff/pending`` with its reason,
 and the first three rows hold all of those entries.
 
@@ -739,8 +734,7 @@ stack mutant survivors                 mutants 4, 11, 14 and 23 and control muta
                                        request that it drops in a core reset, as specified, and the
                                        next launch reloads them before the core reads them.
                                        The mutants reached 86.7% of all and 95.0% of control mutants
-                                       against bars of 85% and 70% (R16), and no sign-off run of the
-                                       stack has yet judged the entries for each survivor.
+                                       against bars of 85% and 70% (R16 and R17).
 SRAM models                            the SRAMs have a typical timing view only, derated by 10% at
                                        every corner, and an assumed power, so every figure on an SRAM
                                        path, the power and the IR figures are estimates (section 8)

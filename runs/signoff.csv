@@ -3,30 +3,30 @@ kakapo,bench_idle_end_ns,10289
 kakapo,bench_idle_start_ns,8289
 kakapo,bench_iteration_cycles,878
 kakapo,bench_word5_cycles,4675
-kakapo,cell_area_um2,11140.8
+kakapo,cell_area_um2,11026.8
 kakapo,core_area_um2,42200.4
 kakapo,die_area_um2,43147.5
 kakapo,excepted_endpoints,1248
 kakapo,exceptions,14
-kakapo,hold_slack_ns,0.013126
+kakapo,hold_slack_ns,0.013016
 kakapo,max_delays_ns,1
 kakapo,period_ns,1.111
-kakapo,power_mw,73.0672
-kakapo,setup_slack_ns,0.176365
+kakapo,power_mw,72.4093
+kakapo,setup_slack_ns,0.199153
 kakapo,synth_cells,63090
-kakapo,timed_endpoints,54252
-kakapo,wire_length_um,815059
+kakapo,timed_endpoints,54236
+kakapo,wire_length_um,769106
 kakapo_stack,bench_word5_cycles,4675
-kakapo_stack,cell_area_um2,23.6196
-kakapo_stack,core_area_um2,393911
+kakapo_stack,cell_area_um2,213.276
+kakapo_stack,core_area_um2,394635
 kakapo_stack,die_area_um2,394635
 kakapo_stack,excepted_endpoints,48
 kakapo_stack,exceptions,7
-kakapo_stack,hold_slack_ns,0.019942
+kakapo_stack,hold_slack_ns,0.028535
 kakapo_stack,max_delays_ns,1
 kakapo_stack,period_ns,1.111
-kakapo_stack,power_mw,583.869
-kakapo_stack,setup_slack_ns,0.124075
+kakapo_stack,power_mw,579.674
+kakapo_stack,setup_slack_ns,0.100936
 kakapo_stack,synth_cells,0
 kakapo_stack,timed_endpoints,3618
-kakapo_stack,wire_length_um,37893.2
+kakapo_stack,wire_length_um,37493.9
