@@ -22,6 +22,8 @@ R13  stack port buffers, signoff  928246a (tree)  +133.6    0         +25.1     
 R14  full sign-off, SIGNOFF PASS  dbad41c (tree)  +189.1    0         +13.1      44        0    11,168      ``r14_signoff_block_stack_ir.rst``
 R15  block east column, views     f51ec09         +199.3    0         +13.5      9         n/a  11,027      ``r15_block_east_column.rst``
 R16  make signoff, clean clone    c715fcb         +199.2    0         +13.0      n/a       0    11,027      ``r16_clean_signoff.rst``
+R17  make signoff, release cand.  947e583         +199.2    0         +13.0      n/a       0    11,027      ``r17_clean_signoff.rst``
+R18  release runs, both levels    947e583         +199.2    0         +13.0      n/a       0    11,027      ``r18_release.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
