@@ -22,3 +22,9 @@ bench_options = --top kakapo_tb -nospecify --threads $(THREADS) --build-threads 
 bench_vcd  = poppy sim $(bench_options) -vcd $(4) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 bench_saif = poppy sim $(bench_options) --activity $(4) --activity-scope kakapo_tb.dut $(1) $(2) > $(3) 2>&1 \
              || { tail -20 $(3); exit 1; }
+
+# $(call simulate_random,TOP,DUT,FILES,PLUSARGS,LOG): two states, the module
+# DUT started from a random state as in the sign-off's gate simulation
+simulate_random = poppy sim --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+                  --timescale 1ns/1ps --two-state=random:1 --two-state-module $(2) $(3) $(4) > $(5) 2>&1 \
+                  || { tail -20 $(5); exit 1; }
