@@ -258,7 +258,8 @@ clean-layout:
 include tools/checks.mk
 
 OWN_CHECKS := check-scan check-xprop check-clock-tree check-layout-figures \
-              check-idle-power check-views check-stack-flat check-stack-ir check-clock-slew
+              check-idle-power check-idle-watch check-views check-stack-flat check-stack-ir \
+              check-clock-slew
 
 .PHONY: checks $(OWN_CHECKS)
 
@@ -350,6 +351,43 @@ check-idle-power: $(CELL_MODELS)
 	  $(call layout_session,scripts/check_power_window.tcl,$(CHECKS_DIR)/power_workload_session.log) ) || exit 1; \
 	python3 scripts/idle_power.py --logs $(CHECKS_DIR)/power_idle.log $(CHECKS_DIR)/power_workload.log \
 	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt
+
+# SRAM and clock gate enables of every copy that holds no word, in the RTL.
+# The idle watch binds into the SRAM and clock gate models, which a sign-off
+# bench may not do, so the benches compile it only here. The block runs from
+# a random two-state start, as in the sign-off's simulations, because its
+# bench fails on dec_last, which four-state RTL leaves unknown for four
+# cycles of each run while dec_valid is low. IDLE_STACK_RTL and
+# IDLE_BLOCK_RTL can name another RTL, and IDLE_PLUSARGS more plusargs.
+IDLE_STACK_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BLOCK)_stack.json"))["files"]))' 2>/dev/null)
+IDLE_BLOCK_RTL   ?= $(RTL_FILES)
+IDLE_BLOCK_BENCH := tb/clock_reset.sv tb/ring_host.sv tb/chan_source.sv tb/dec_sink.sv tb/dec_checker.sv \
+                    tb/port_protocol.sv tb/kakapo_tb.sv
+IDLE_STACK_TESTS := test_mode workload
+IDLE_BLOCK_TESTS := idle workload
+IDLE_PLUSARGS    ?=
+
+idle_verdict = if grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1) && grep -q '^idle watch: 0 errors' $(1); \
+               then echo "PASS $(2): $$(grep '^idle watch:' $(1))"; \
+               else echo "FAIL $(2): $$(grep -m 3 -E 'idle watch|BENCH FAIL' $(1) | tr '\n' ' ')"; false; fi
+
+check-idle-watch:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for test in $(IDLE_STACK_TESTS); do \
+	    log=$(CHECKS_DIR)/idle_watch_stack_$$test.log; \
+	    ( $(call simulate,kakapo_stack_tb,+define+IDLE_WATCH $(IDLE_STACK_RTL) $(wildcard sim/*.sv) tb/idle_watch.sv \
+	      tb/kakapo_stack_tb.sv,+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) > /dev/null; \
+	    $(call idle_verdict,$$log,stack test=$$test) || status=1; \
+	done; \
+	for test in $(IDLE_BLOCK_TESTS); do \
+	    log=$(CHECKS_DIR)/idle_watch_block_$$test.log; \
+	    ( $(call simulate_random,kakapo_tb,$(BLOCK),+define+IDLE_WATCH $(IDLE_BLOCK_RTL) $(wildcard sim/*.sv) \
+	      tb/idle_watch.sv $(IDLE_BLOCK_BENCH),+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) \
+	      > /dev/null; \
+	    $(call idle_verdict,$$log,block test=$$test) || status=1; \
+	done; \
+	exit $$status
 
 # Boundary arcs of each timing view against the routed block at its corner.
 check-views:

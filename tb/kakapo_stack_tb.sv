@@ -441,9 +441,28 @@ module kakapo_stack_tb;
     longint first_beat    [COPIES];
     longint status_beat   [COPIES];
 
+    // Idle windows
+    // A copy holds a word from the first offered channel beat to the
+    // acceptance of its status beat. Outside that, and out of core reset,
+    // its SRAMs and core clock gates must stay shut.
+    bit holding [COPIES] = '{default: 1'b0};
+
+    // The watch binds into the SRAM and clock gate models, which a sign-off
+    // bench may not do, so only the own check defines IDLE_WATCH.
+    function automatic void mark_idle();
+`ifdef IDLE_WATCH
+        for (int copy = 0; copy < COPIES; copy++)
+            idle_watch_pkg::quiet[copy] = rst_core_n === 1'b1 && !holding[copy];
+`endif
+    endfunction
+
+    always @(rst_core_n) mark_idle();
+
     task automatic feed_word(input int copy, input int word);
         int beat = 0;
         word_loaded[copy] = 1'b0;
+        holding[copy]     = 1'b1;
+        mark_idle();
         while (beat < IN_BEATS) begin
             @(negedge clk_core);
             ch_valid[copy] = !input_pause(copy, core_cycle);
@@ -507,6 +526,8 @@ module kakapo_stack_tb;
         end
         @(negedge clk_core);
         dec_ready[copy] = 1'b1;
+        holding[copy]   = 1'b0;
+        mark_idle();
     endtask
 
     task automatic decode(input int copy, input int word);
@@ -887,6 +908,9 @@ module kakapo_stack_tb;
         endcase
 
         expect_quiet_ring(test);
+`ifdef IDLE_WATCH
+        errors += idle_watch_pkg::verdict(COPIES);
+`endif
 
         if (errors == 0) $display("BENCH PASS");
         else             $display("BENCH FAIL: %0d errors in test=%s", errors, test);

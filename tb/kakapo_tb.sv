@@ -143,6 +143,25 @@ module kakapo_tb;
   );
 
   // ==========================================================================
+  // Idle windows
+  // ==========================================================================
+
+  // The block holds no word while none is offered or still expected back.
+  // Then, out of core reset, its SRAMs and core clock gates must stay shut.
+  // The watch binds into the SRAM and clock gate models, which a sign-off
+  // bench may not do, so only the own check defines IDLE_WATCH.
+  bit offering = 1'b0;
+
+  function automatic void mark_idle();
+`ifdef IDLE_WATCH
+    idle_watch_pkg::quiet[0] = rst_core_n === 1'b1 && !offering && u_check.pending.size() == 0;
+`endif
+  endfunction
+
+  always @(negedge clk_core) mark_idle();
+  always @(rst_core_n) mark_idle();
+
+  // ==========================================================================
   // Test data
   // ==========================================================================
 
@@ -274,15 +293,19 @@ module kakapo_tb;
   endtask
 
   task automatic send_words(input int words[$], input bit immediate = 1'b0);
+    offering = 1'b1;
+    mark_idle();
     foreach (words[i]) begin
       u_check.expect_word(words[i]);
       u_source.send_word(words[i], immediate && i == 0);
       if (u_source.aborted) begin
         if (u_source.beats_sent == 0) void'(u_check.pending.pop_back());
+        offering = 1'b0;
         return;
       end
       first_cycles.push_back(u_source.first_cycle);
     end
+    offering = 1'b0;
   endtask
 
   function automatic longint budget_of(input int words[$]);
@@ -1233,6 +1256,9 @@ module kakapo_tb;
     if (u_check.pending.size() != 0)
       fail($sformatf("%0d words still expected at the end", u_check.pending.size()));
     total = errors + u_ring.errors + u_check.errors + u_protocol.errors;
+`ifdef IDLE_WATCH
+    total += idle_watch_pkg::verdict(1);
+`endif
     $display("test %s: %0d errors at %0.1f ns, %0d core cycles", test, total, now_ns(), cycle);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
