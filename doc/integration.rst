@@ -711,30 +711,28 @@ stack IR drop                          ``ir`` 6.56% (VDD) and 5.54% (VSS) agains
                                        the copy's mid-height row of M7 pins (section 7.2).
                                        ``check-stack-ir`` stands in at 1.045% and 1.006% (R16), both
                                        estimates.
-block mutant survivors                 mutants 7, 12, 21 and 108 of R14's draw change no output, and
-                                       each has its own entry. Mutant 7 opens the decision clock gate
-                                       more often, and mutant 12 adds writes of zero sums to sum bank 0
-                                       during a channel load. Mutant 21 holds the word clock gate open
-                                       while the block is idle, which changes only idle power, and the
-                                       specification gives no schedule for that gate to assert against.
-                                       Mutant 108 lets the parity register of lane 24 toggle between
-                                       its handover and its next reload.
+block mutant survivors                 mutants 7, 12, 21 and 108 of R14's draw change no output, and each
+                                       has its own entry. Mutant 7 opens the decision clock gate more
+                                       often, and mutant 12 adds writes of zero sums to sum bank 0 during
+                                       a channel load. Mutant 21 holds the word clock gate open while the
+                                       block holds no word, which changes only idle power. Mutant 108
+                                       lets the parity register of lane 24 toggle between its handover
+                                       and its next reload.
 stack mutant survivors                 mutants 4, 11, 14 and 23 and control mutant 106 of R16's draw
                                        change no output of the stack's testbench, and each has its own
-                                       entry. Mutants 11 and 106 hold an SRAM read enable at 1 (copy
-                                       7's ``u_ram_esa``, copy 1's channel SRAM), and mutant 14 holds
-                                       copy 3's weight-count clock gate open. An assertion on the
-                                       copies' SRAM and gate enables against the specification's access
-                                       schedule would see these three, and the stack's testbench has
-                                       none yet. The decoder corrects mutant 23 (bit 2 of one message
-                                       register of copy 5) on every word that the testbench gives that
-                                       copy, and a word near the code's correction limit on copy 5,
-                                       with its iteration count compared, is not yet written. Mutant 4
-                                       lets copy 1's ring node load its held request registers with a
-                                       request that it drops in a core reset, as specified, and the
-                                       next launch reloads them before the core reads them.
-                                       The mutants reached 86.7% of all and 95.0% of control mutants
-                                       against bars of 85% and 70% (R16 and R17).
+                                       entry. Mutants 11 and 106 hold an SRAM read enable at 1 (copy 7's
+                                       ``u_ram_esa``, copy 1's channel SRAM), and mutant 14 holds copy
+                                       3's weight-count clock gate open. The own check
+                                       ``check-idle-watch`` sees these three and block mutant 21 (R19),
+                                       but it binds into the SRAM and clock gate models, which a sign-off
+                                       testbench may not do, so the sign-off's mutant runs do without it.
+                                       Mutant 23 inverts the sign of one lane's message in copy 5, and
+                                       every use of that sign cancels the inversion, so no run can show
+                                       it. Mutant 4 lets copy 1's ring node load its held request
+                                       registers with a request that it drops in a core reset, as
+                                       specified, and the next launch reloads them before the core reads
+                                       them. The mutants reached 86.7% of all and 95.0% of control
+                                       mutants against bars of 85% and 70% (R16 and R17).
 SRAM models                            the SRAMs have a typical timing view only, derated by 10% at
                                        every corner, and an assumed power, so every figure on an SRAM
                                        path, the power and the IR figures are estimates (section 8)

@@ -25,6 +25,7 @@ R16  make signoff, clean clone    c715fcb         +199.2    0         +13.0     
 R17  make signoff, release cand.  947e583         +199.2    0         +13.0      n/a       0    11,027      ``r17_clean_signoff.rst``
 R18  release runs, both levels    947e583         +199.2    0         +13.0      n/a       0    11,027      ``r18_release.rst``
 R19  idle watch, mutant probes     20f16ba (tree)  n/a       n/a       n/a        n/a       n/a  n/a         ``r19_idle_watch.rst``
+R20  make signoff, uninterrupted   cd7d510         +199.2    0         +13.0      n/a       0    11,027      ``r20_clean_signoff.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
