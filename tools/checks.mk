@@ -28,3 +28,8 @@ bench_saif = poppy sim $(bench_options) --activity $(4) --activity-scope kakapo_
 simulate_random = poppy sim --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
                   --timescale 1ns/1ps --two-state=random:1 --two-state-module $(2) $(3) $(4) > $(5) 2>&1 \
                   || { tail -20 $(5); exit 1; }
+
+# $(call simulate_within,SECONDS,TOP,FILES,PLUSARGS,LOG): four states as in
+# simulate, ended after SECONDS of wall time with exit status 124
+simulate_within = timeout $(1) poppy sim --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+                  --timescale 1ns/1ps $(3) $(4) > $(5) 2>&1
