@@ -60,6 +60,9 @@ A transfer on either stream takes place at a rising ``clk_core`` edge at which
 valid and ready are both 1. ``dec_valid`` does not depend on
 ``dec_ready``. Once ``dec_valid`` is 1, it stays 1 and ``dec_data`` and
 ``dec_last`` stay stable until the beat is accepted, unless the core is reset.
+While ``dec_valid`` is 0, ``dec_data`` and ``dec_last`` hold the last beat
+that was shown, or 0 after a core reset, and are never unknown. The host must
+not read them as a beat then.
 The block samples ``ch_data`` only at an accepting edge, so the host may lower
 ``ch_valid`` between beats at will.
 

@@ -164,18 +164,21 @@ module dec_out
   // --------------------------------------------------------------------------
 
   // dec_ready only selects the input of these flops, so an accepted beat is
-  // replaced in the same edge and a refused one is held.
-  logic [64:0] hold_or_fill;
+  // replaced in the same edge and a refused one is held. The data and last
+  // flops load only a valid head: the queue entries are not reset, so an
+  // entry that was never written must not reach the port, and while
+  // dec_valid is 0 the port holds the last beat shown (0 after reset).
   logic        valid_or_fill;
+  logic        load_beat;
 
   always_comb begin
-    hold_or_fill  = dec_valid ? {dec_last, dec_data} : head;
     valid_or_fill = dec_valid ? 1'b1 : head_valid;
+    load_beat     = head_valid && (dec_ready || !dec_valid);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) {dec_last, dec_data} <= '0;
-    else        {dec_last, dec_data} <= dec_ready ? head : hold_or_fill;
+    if (!rst_n)         {dec_last, dec_data} <= '0;
+    else if (load_beat) {dec_last, dec_data} <= head;
   end
 
   always_ff @(posedge clk) begin

@@ -170,7 +170,9 @@ module kakapo_chain_tb;
       .dec_valid      (dec_valid[copy]),
       .dec_ready      (dec_ready[copy]),
       .ring_out_data  (copy == 0 ? ring_link_data : ring_out_data),
-      .ring_out_valid (copy == 0 ? ring_link_valid : ring_out_valid)
+      .ring_out_valid (copy == 0 ? ring_link_valid : ring_out_valid),
+      .scan_en        (1'b0),
+      .scan_out       (scan_out[copy])
     );
   end
 

@@ -250,6 +250,60 @@ module kakapo_stack_tb;
     end
 
     // ========================================================================
+    // Unknown outputs
+    // ========================================================================
+
+    // From the fourth rising edge of its clock after a reset pin falls, every
+    // output of that domain must be known, through later resets too. Only the
+    // first edge of each unknown stretch is reported, so that one fault does
+    // not reach the error limit and end the run.
+    localparam int RESET_EDGES = 4;
+
+    int core_low_edges  = 0;
+    int ring_low_edges  = 0;
+    bit core_reset_done = 1'b0;
+    bit ring_reset_done = 1'b0;
+    bit core_unknown [COPIES] = '{default: 1'b0};
+    bit ring_unknown = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n !== 1'b1) core_low_edges++;
+        else                     core_low_edges = 0;
+        if (core_low_edges >= RESET_EDGES) core_reset_done = 1'b1;
+    end
+
+    // Core outputs change on the rising edge.
+    always @(negedge clk_core) begin
+        for (int copy = 0; copy < COPIES; copy++) begin
+            if (core_reset_done && $isunknown({ch_ready[copy], dec_valid[copy], dec_last[copy]})) begin
+                if (!core_unknown[copy])
+                    fail($sformatf("copy %0d output unknown after reset: ch_ready %b dec_valid %b dec_last %b",
+                                   copy, ch_ready[copy], dec_valid[copy], dec_last[copy]));
+                core_unknown[copy] = 1'b1;
+            end
+            else begin
+                core_unknown[copy] = 1'b0;
+            end
+        end
+    end
+
+    // ring_out changes on the falling edge.
+    always @(posedge clk_ring) begin
+        if (ring_reset_done && $isunknown({ring_out_valid, ring_out_data})) begin
+            if (!ring_unknown)
+                fail($sformatf("ring output unknown after reset: ring_out_valid %b ring_out_data %h",
+                               ring_out_valid, ring_out_data));
+            ring_unknown = 1'b1;
+        end
+        else begin
+            ring_unknown = 1'b0;
+        end
+        if (rst_ring_n !== 1'b1) ring_low_edges++;
+        else                     ring_low_edges = 0;
+        if (ring_low_edges >= RESET_EDGES) ring_reset_done = 1'b1;
+    end
+
+    // ========================================================================
     // Ring host
     // ========================================================================
 
@@ -279,9 +333,6 @@ module kakapo_stack_tb;
         else if (ring_out_valid === 1'b1) begin
             out_bytes.push_back(ring_out_data);
             out_cycles.push_back(ring_cycle);
-        end
-        else if (ring_out_valid !== 1'b0) begin
-            fail("ring_out_valid is unknown");
         end
     end
 

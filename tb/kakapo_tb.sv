@@ -67,6 +67,7 @@ module kakapo_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_valid;
   logic [15:0]  scan_out;
+  logic         scan_en = 1'b0;
   logic         test_mode;
   logic         ready_allowed;
   logic         ready_required;
@@ -77,7 +78,7 @@ module kakapo_tb;
     .rst_core_n     (rst_core_n),
     .rst_ring_n     (rst_ring_n),
     .test_mode      (test_mode),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
     .ch_data        (ch_data),
@@ -139,7 +140,9 @@ module kakapo_tb;
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
     .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid)
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_out       (scan_out)
   );
 
   // ==========================================================================

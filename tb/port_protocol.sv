@@ -19,7 +19,9 @@ module port_protocol (
   input  logic         dec_valid,
   input  logic         dec_ready,
   input  logic [7:0]   ring_out_data,
-  input  logic         ring_out_valid
+  input  logic         ring_out_valid,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_out
 );
 
   // Outputs hold their reset values from the fourth rising edge after the
@@ -89,6 +91,11 @@ module port_protocol (
     end
     if (core_reset_done && dec_valid_seen === 1'b1 && $isunknown(dec_data_seen)) begin
       fail($sformatf("dec_data unknown while dec_valid is high: %h", dec_data_seen));
+    end
+
+    // scan_out of the core chains (0 to 14), gated by scan_en outside shift
+    if (core_reset_done && scan_en === 1'b0 && scan_out[14:0] !== 15'h0) begin
+      fail($sformatf("scan_out[14:0] is %h while scan_en is 0", scan_out[14:0]));
     end
 
     // no transfer in reset, and the reset values of the outputs
@@ -184,9 +191,16 @@ module port_protocol (
   // ring_out is launched on the falling edge, so the rising edge sees it
   // settled.
   always @(posedge clk_ring) begin
-    if (ring_reset_done && $isunknown(ring_out_valid)) begin
-      fail("ring_out_valid unknown after reset");
+    if (ring_reset_done && $isunknown({ring_out_valid, ring_out_data})) begin
+      fail($sformatf("unknown ring output after reset: ring_out_valid %b ring_out_data %h",
+                     ring_out_valid, ring_out_data));
     end
+
+    // scan_out of the ring chain (15), gated by scan_en outside shift
+    if (ring_reset_done && scan_en === 1'b0 && scan_out[15] !== 1'b0) begin
+      fail($sformatf("scan_out[15] is %b while scan_en is 0", scan_out[15]));
+    end
+
     if (!rst_ring_n && ring_low_edges >= RESET_EDGES &&
         (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)) begin
       fail($sformatf("ring in reset but ring_out_valid %b ring_out_data %h", ring_out_valid, ring_out_data));
