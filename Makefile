@@ -116,10 +116,81 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco.sha
 $(STAMPS)/finish.sha: $(BUILD)/8_eco.odb $(FLOW_LATE) flow/lib/finish.tcl flow/$(BLOCK)/route.tcl FORCE
 	$(content_stamp)
 
+# ============================================================================
+# Release 1.1: functional ECO on the routed release 1.0 layout
+# ============================================================================
+# Release 1.0's layout is rebuilt as the base, by the unchanged flow above
+# on the release 1.0 RTL, which is recovered from the current RTL and the
+# committed change. Its final DEF must equal release 1.0's. The new RTL's
+# netlist then gives the fan-in cones of the changed registers, which the
+# ECO stage copies into the routed base. LAYOUT=base builds the base alone.
+
+LAYOUT       ?= eco
+BASE_BUILD   := build/$(BLOCK)_base
+BASE_SOURCES := $(BASE_BUILD)/sources
+BASE_RTL     := $(addprefix $(BASE_SOURCES)/,$(RTL_FILES))
+BASE_DEF_SHA := flow/$(BLOCK)/release_1_0_def.sha256
+
+# The registers whose next state the release 1.1 change alters.
+ECO_REGISTERS := u_dec_out.dec_data* u_dec_out.dec_last*
+
+.PHONY: base base-rtl base-views
+
+ifeq ($(LAYOUT),base)
+
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	@echo "fill and hand-off files: $(BLOCK)"
 	@$(call lay_out,flow/lib/finish.tcl,$(BUILD)/9_finish.log)
 	@$(STAGE_FIGURES) $(BUILD)/final_timing.rpt
+	@sha256sum $(BUILD)/final.def | sed 's|  .*|  final.def|' | cmp -s - $(BASE_DEF_SHA) \
+	    && echo "base: final DEF sha256 $$(cut -c1-16 $(BASE_DEF_SHA))..., equal to release 1.0" \
+	    || { echo "base: final DEF sha256 $$(sha256sum $(BUILD)/final.def | cut -c1-64) differs from release 1.0"; exit 1; }
+
+else
+
+base-rtl:
+	@rm -rf $(BASE_SOURCES)
+	@mkdir -p $(BASE_SOURCES)
+	@cp -r rtl $(BASE_SOURCES)/
+	@cd $(BASE_SOURCES) && patch -s -p1 -R < rtl/changes/release_1_1.patch
+	@cd $(BASE_SOURCES) && grep -v '^#' rtl/changes/release_1_0.sha256 | sha256sum -c --quiet \
+	    || { echo "base: recovered RTL differs from release 1.0"; exit 1; }
+	@echo "base: release 1.0 RTL recovered in $(BASE_SOURCES)"
+
+$(BASE_BUILD)/final.odb: base-rtl FORCE
+	@$(MAKE) --no-print-directory LAYOUT=base BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_RTL)" $@
+
+base: $(BASE_BUILD)/final.odb
+	@$(MAKE) --no-print-directory LAYOUT=base BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_RTL)" $(BASE_BUILD)/final.gds
+
+base-views: $(BASE_BUILD)/final.odb
+	@$(MAKE) --no-print-directory LAYOUT=base BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_RTL)" $(BASE_BUILD)/views/kakapo_ff.lib
+
+$(BUILD)/eco_cone.tcl: $(BUILD)/synth.v scripts/eco_cone.py scripts/netlist.py
+	@python3 scripts/eco_cone.py --netlist $(BUILD)/synth.v --top $(BLOCK) \
+	    --lef $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	          $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef) \
+	    --macros fakeram_256x128 fakeram7_64x256 fakeram_256x64 --registers $(ECO_REGISTERS) --out $@
+
+$(STAMPS)/func_eco.sha: $(BASE_BUILD)/final.odb $(BUILD)/eco_cone.tcl $(FLOW_LATE) flow/lib/func_eco.tcl \
+                        flow/$(BLOCK)/func_eco.tcl flow/lib/spares.tcl flow/$(BLOCK)/spares.tcl flow/$(BLOCK)/route.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/final.odb: $(STAMPS)/func_eco.sha
+	@echo "functional ECO on the release 1.0 layout: $(BLOCK)"
+	@ECO_BASE_DB=$(BASE_BUILD)/final.odb ECO_CONE=$(BUILD)/eco_cone.tcl \
+	    $(call lay_out,flow/lib/func_eco.tcl,$(BUILD)/10_func_eco.log)
+	@grep -E '^(eco|spares): ' $(BUILD)/10_func_eco.log
+	@$(STAGE_FIGURES) $(BUILD)/final_timing.rpt
+
+# The sign-off's frozen check lists the base cells that the ECO removed,
+# in a table written from the ECO's own list.
+.PHONY: frozen-except
+frozen-except: $(BUILD)/final.odb scripts/frozen_except.py
+	@python3 scripts/frozen_except.py --removed $(BUILD)/func_eco_removed.txt --start $(BASE_BUILD)/final.def \
+	    --out signoff/$(BLOCK)_frozen.toml
+
+endif
 
 # The GDS is merged by KLayout from the final DEF and the kit's cell
 # layouts. The SRAMs have no layout and stay black boxes.
@@ -257,9 +328,9 @@ clean-layout:
 
 include tools/checks.mk
 
-OWN_CHECKS := check-scan check-xprop check-clock-tree check-layout-figures \
+OWN_CHECKS := check-scan check-xprop check-four-state check-clock-tree check-layout-figures \
               check-idle-power check-idle-watch check-views check-stack-flat check-stack-ir \
-              check-clock-slew
+              check-stack-scan check-clock-slew
 
 .PHONY: checks $(OWN_CHECKS)
 
@@ -355,9 +426,7 @@ check-idle-power: $(CELL_MODELS)
 # SRAM and clock gate enables of every copy that holds no word, in the RTL.
 # The idle watch binds into the SRAM and clock gate models, which a sign-off
 # bench may not do, so the benches compile it only here. The block runs from
-# a random two-state start, as in the sign-off's simulations, because its
-# bench fails on dec_last, which four-state RTL leaves unknown for four
-# cycles of each run while dec_valid is low. IDLE_STACK_RTL and
+# a random two-state start, as in the sign-off's simulations. IDLE_STACK_RTL and
 # IDLE_BLOCK_RTL can name another RTL, and IDLE_PLUSARGS more plusargs.
 IDLE_STACK_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BLOCK)_stack.json"))["files"]))' 2>/dev/null)
 IDLE_BLOCK_RTL   ?= $(RTL_FILES)
@@ -387,6 +456,68 @@ check-idle-watch:
 	      > /dev/null; \
 	    $(call idle_verdict,$$log,block test=$$test) || status=1; \
 	done; \
+	exit $$status
+
+.PHONY: check-four-state
+
+# Every test of the block's and the stack's testbench on the RTL in four
+# states, so that a flop which no reset or write reaches stays unknown. The
+# benches fail on a control output that is unknown after its reset. Each run
+# gets the time that the sign-off gives its bench. FOUR_STATE_RTL_DIR can
+# name another RTL folder, and FOUR_STATE_BLOCK_RTL and FOUR_STATE_STACK_RTL
+# other file lists.
+design_field = $(shell python3 -c 'import json, sys; from functools import reduce; \
+               value = reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+               print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2) 2>/dev/null)
+
+FOUR_STATE_DIR       ?= $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL_DIR   ?= rtl
+FOUR_STATE_BLOCK_RTL ?= $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(call design_field,$(BLOCK),files))
+FOUR_STATE_STACK_RTL ?= $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(call design_field,$(BLOCK)_stack,files))
+
+FOUR_STATE_BLOCK_TOP     := $(call design_field,$(BLOCK),bench top)
+FOUR_STATE_BLOCK_SECONDS := $(call design_field,$(BLOCK),bench seconds)
+FOUR_STATE_BLOCK_BENCH   := $(call design_field,$(BLOCK),bench files)
+FOUR_STATE_BLOCK_TESTS   := $(patsubst +test=%,%,$(call design_field,$(BLOCK),bench plusargs))
+FOUR_STATE_STACK_TOP     := $(call design_field,$(BLOCK)_stack,bench top)
+FOUR_STATE_STACK_SECONDS := $(call design_field,$(BLOCK)_stack,bench seconds)
+FOUR_STATE_STACK_BENCH   := $(call design_field,$(BLOCK)_stack,bench files)
+FOUR_STATE_STACK_TESTS   := $(patsubst +test=%,%,$(call design_field,$(BLOCK)_stack,bench plusargs))
+
+# $(call four_state_verdict,STATUS,LOG,ITEM,SECONDS)
+four_state_verdict = \
+    if [ $(1) -eq 0 ] && grep -q '^BENCH PASS$$' $(2) && ! grep -q -E '^ERROR|BENCH FAIL' $(2); then \
+        echo "PASS $(3): $$(sed -n '/^test .* errors at/{s/^test [^:]*: //p;q;}' $(2) | grep . || echo 'BENCH PASS'), $(4) s"; \
+    elif [ $(1) -eq 124 ]; then \
+        echo "FAIL $(3): no verdict after $(4) s, see $(2)"; false; \
+    else \
+        summary=$$(sed -n -e 's/^test [^:]*: \(.* errors at .*\)/\1, /p' \
+                          -e 's/^BENCH FAIL: \([0-9]* errors\) in .*/\1, /p' $(2) | head -n 1); \
+        first=$$(grep -m 1 -E '^ERROR|^BENCH FAIL: ' $(2) || tail -n 1 $(2)); \
+        echo "FAIL $(3): $${summary}first $$first (exit status $(1), $(4) s)"; false; \
+    fi
+
+# $(call four_state_runs,LABEL,SET): every test of one set of the variables above
+four_state_runs = \
+    if [ -z "$(FOUR_STATE_$(2)_TOP)" ] || [ -z "$(FOUR_STATE_$(2)_SECONDS)" ] || [ -z "$(FOUR_STATE_$(2)_RTL)" ] || \
+       [ -z "$(FOUR_STATE_$(2)_BENCH)" ] || [ -z "$(FOUR_STATE_$(2)_TESTS)" ]; then \
+        echo "FAIL $(1): no top, time limit, RTL, bench files or tests"; status=1; \
+    fi; \
+    for test in $(FOUR_STATE_$(2)_TESTS); do \
+        log=$(FOUR_STATE_DIR)/$(1)_$$test.log; \
+        start=$$(date +%s); \
+        $(call simulate_within,$(FOUR_STATE_$(2)_SECONDS),$(FOUR_STATE_$(2)_TOP),$(FOUR_STATE_$(2)_RTL) \
+            $(FOUR_STATE_$(2)_BENCH),+test=$$test,$$log); \
+        ran=$$?; \
+        $(call four_state_verdict,$$ran,$$log,$(1) test=$$test,$$(($$(date +%s) - start))) || status=1; \
+    done
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@rm -f $(FOUR_STATE_DIR)/*.log
+	@status=0; \
+	$(call four_state_runs,block,BLOCK); \
+	$(call four_state_runs,stack,STACK); \
 	exit $$status
 
 # Boundary arcs of each timing view against the routed block at its corner.
@@ -444,6 +575,59 @@ check-stack-ir:
 	@python3 scripts/stack_ir.py --def $(STACK_BUILD)/final.def --sources signoff/$(BLOCK)_stack_power.toml \
 	    --power-mw $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(BLOCK_REPORT))
 
+# Scan shift through every chain of the routed stack, from scan_in through
+# the eight copies to scan_out, each copy simulated from the block's routed
+# netlist. The expected shift count of a chain is the sum of the copies'
+# chain lengths, traced in the block, and the scan flops that the stack puts
+# between copies, traced in the stack. The hops between copies are timed by
+# the stack's shift constraints, so the cells run without delays. Of the
+# block's own trace only the chains and their record are judged here.
+# stack-scan-cut runs the same check on a scratch copy of the stack's
+# netlist with one hop cut (open) or bypassing one copy (bypass), and must
+# fail.
+STACK_SCAN_DIR       ?= $(STACK_BUILD)/checks/stack_scan
+STACK_SCAN_NETLIST   ?= $(STACK_BUILD)/final.v
+STACK_SCAN_BLOCK     ?= $(BUILD)/final.v
+STACK_SCAN_MODELS    := $(SIM_MODELS)
+STACK_SCAN_PATTERN   := 256
+STACK_SCAN_CUT_COPY  ?= 4
+STACK_SCAN_CUT_CHAIN ?= 5
+STACK_SCAN_CUT_MODE  ?= open
+STACK_SCAN_CUT_DIR   := $(STACK_SCAN_DIR)/cut_u_dec$(STACK_SCAN_CUT_COPY)_$(STACK_SCAN_CUT_CHAIN)_$(STACK_SCAN_CUT_MODE)
+
+.PHONY: check-stack-scan stack-scan-cut
+
+# $(call stack_scan,NETLIST,DIR)
+define stack_scan
+	@rm -f $(2)/block_chains.json $(2)/stack_chains.json $(2)/shift.log
+	@mkdir -p $(2)
+	@status=0; \
+	python3 scripts/scan_trace.py --netlist $(STACK_SCAN_BLOCK) --models $(STACK_SCAN_MODELS) \
+	    --record $(BUILD)/scan_chains.txt --out $(2)/block_chains.json > $(2)/block_trace.log; \
+	python3 scripts/stack_scan.py trace --netlist $(1) --block-netlist $(STACK_SCAN_BLOCK) \
+	    --block-chains $(2)/block_chains.json --block-log $(2)/block_trace.log --models $(STACK_SCAN_MODELS) \
+	    --out $(2)/stack_chains.json || status=1; \
+	cycles=$$(python3 -c 'import json, sys; print(max(c["length"] for c in json.load(open(sys.argv[1]))) + int(sys.argv[2]) + 100)' \
+	    $(2)/stack_chains.json $(STACK_SCAN_PATTERN)) || { echo "FAIL stack scan: no chain traced"; exit 1; }; \
+	start=$$(date +%s); \
+	( $(call simulate,stack_scan_tb,$(STACK_SCAN_MODELS) $(STACK_SCAN_BLOCK) $(1) \
+	  tests/scan/stack_scan_tb.sv,+cycles=$$cycles +pattern=$(STACK_SCAN_PATTERN),$(2)/shift.log) ) \
+	    || { echo "FAIL stack scan: simulation failed"; exit 1; }; \
+	echo "simulation: $$cycles cycles in $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/stack_scan.py verdict --chains $(2)/stack_chains.json --log $(2)/shift.log \
+	    --pattern $(STACK_SCAN_PATTERN) || status=1; \
+	exit $$status
+endef
+
+check-stack-scan: $(CELL_MODELS)
+	$(call stack_scan,$(STACK_SCAN_NETLIST),$(STACK_SCAN_DIR))
+
+stack-scan-cut: $(CELL_MODELS)
+	@mkdir -p $(STACK_SCAN_CUT_DIR)
+	@python3 scripts/stack_scan.py cut --netlist $(STACK_SCAN_NETLIST) --copy $(STACK_SCAN_CUT_COPY) \
+	    --chain $(STACK_SCAN_CUT_CHAIN) --mode $(STACK_SCAN_CUT_MODE) --out $(STACK_SCAN_CUT_DIR)/final.v
+	$(call stack_scan,$(STACK_SCAN_CUT_DIR)/final.v,$(STACK_SCAN_CUT_DIR))
+
 # Clock-path slew, judged only where the constraints set a limit for it.
 check-clock-slew:
 	@mkdir -p $(CHECKS_DIR)
@@ -453,6 +637,61 @@ check-clock-slew:
 	        || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Release figures
+# ============================================================================
+# The worst path of each kind at each level, and the hand-off views against
+# release 1.0's, for the release notes. They report and do not judge: only
+# a session or file that can't be read fails them.
+
+# One session for each level, corner and mode, one after another. Setup is
+# judged at SS and hold at FF. The tables of both modes are joined into one
+# file for each level and corner (build/path_kinds/block_ss.txt and so on).
+PATH_KINDS_DIR    ?= build/release/path_kinds
+PATH_KINDS_LEVELS := block stack
+PATH_KINDS_CHECKS := SS:setup FF:hold
+PATH_KINDS_MODES  := func shift
+
+.PHONY: path-kinds path-kinds-block path-kinds-stack
+
+path-kinds-block: PATH_KINDS_LEVELS := block
+path-kinds-stack: PATH_KINDS_LEVELS := stack
+
+path-kinds path-kinds-block path-kinds-stack:
+	@mkdir -p $(PATH_KINDS_DIR)
+	@status=0; \
+	for level in $(PATH_KINDS_LEVELS); do \
+	  for scene in $(PATH_KINDS_CHECKS); do \
+	    corner=$${scene%:*}; check=$${scene#*:}; \
+	    table=$(PATH_KINDS_DIR)/$${level}_$$(echo $$corner | tr A-Z a-z).txt; \
+	    rm -f $$table; \
+	    for mode in $(PATH_KINDS_MODES); do \
+	        part=$(PATH_KINDS_DIR)/$${level}_$${corner}_$$mode; \
+	        rm -f $$part.txt; \
+	        ( PATH_LEVEL=$$level PATH_CORNER=$$corner PATH_CHECK=$$check PATH_MODE=$$mode \
+	          PATH_TABLE=$$part.txt STACK_DIR=$(STACK_BUILD) \
+	          $(call layout_session,scripts/path_kinds.tcl,$$part.log) ) || status=1; \
+	        if [ -s $$part.txt ]; then cat $$part.txt >> $$table; echo >> $$table; \
+	        else echo "# $$level $$corner $$check $$mode: no table, see $$part.log" >> $$table; status=1; fi; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# The views of this build against the base layout's, built by the same
+# flow. Differences are listed and exit 1, which is a result here; a file,
+# pin or arc that is missing or unreadable exits 2 and fails.
+VIEWS_BASE ?= $(BASE_BUILD)/views
+
+.PHONY: compare-views release-figures
+
+compare-views: base-views $(BUILD)/views/kakapo_ff.lib
+	@mkdir -p build/release
+	@python3 scripts/compare_views.py $(VIEWS_BASE) $(VIEWS_DIR) > build/release/compare_views.txt; \
+	status=$$?; cat build/release/compare_views.txt; [ $$status -le 1 ]
+
+release-figures: compare-views path-kinds
 
 # ============================================================================
 # Stack of eight copies

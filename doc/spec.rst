@@ -371,6 +371,15 @@ A round reads its map row once, at its start. That read has priority over a
 ring map write in the same cycle, and the write is performed in the next
 cycle.
 
+The unload pass fills a queue of four beats, whose entries have no reset.
+The port registers behind it load the queue's head only when the head holds
+a beat and the port is free (``dec_ready`` is 1 or ``dec_valid`` is 0).
+Otherwise they hold the last beat shown, so an entry that was never written
+cannot reach ``dec_data`` or ``dec_last``, and the 64 data outputs switch
+only when a beat is shown. Release 1.0 loaded the head whenever the port was
+free, which put unknown values on ``dec_last`` for four cycles after each
+reset in four-state simulation (run R19).
+
 6. Memories
 ===========
 
@@ -654,6 +663,57 @@ that share came to 3.4% (VDD) and 6.6% (VSS) with each copy's power drawn
 evenly over its M7 pins; the pitch and the full-length straps brought it
 to 1.1% and 1.0% (run R10), and 1.05% and 1.01% with the port buffers in
 (run R16), both estimates.
+
+9.4 Spare cells
+---------------
+
+From release 1.1 the block carries 15 groups of spare cells, so that a later
+logic fix can be made in the metal layers alone. Each group holds the 13
+cells below, all LVT. One TIELOx1 of the group holds every input low, the
+clock of the spare flop included, and every output is left open. The kit has
+no 2:1 multiplexer, so the AO22x1 serves as one with an inverter of the same
+group on its select.
+
+======= ========================= ===== ==========================================
+Role    Cell                      Count Use
+======= ========================= ===== ==========================================
+inv     INVx1, INVx2              2     inversion, buffering, multiplexer select
+nand2   NAND2x1                   2     two-input logic
+nor2    NOR2x1                    2     two-input logic
+aoi21   AOI21x1                   1     three-input and-or-invert
+oai21   OAI21x1                   1     three-input or-and-invert
+aoi22   AOI22x1                   1     four-input and-or-invert
+oai22   OAI22x1                   1     four-input or-and-invert
+mux     AO22x1                    1     2:1 multiplexer with an inverter
+flop    SDFHx1                    1     scan flop, as the block's own
+tie     TIELOx1                   1     holds the 32 inputs low
+======= ========================= ===== ==========================================
+
+The groups stand on a grid of 3 by 5 tiles of 48.2 x 58.3 um over the
+standard-cell area (the core less the SRAM columns, their pin channels and
+halos, 29,205 um\ :sup:`2`), each at the point of its tile's share of the
+area nearest the tile's centre. Every point of the area then lies within
+38.0 um of a group's centre, against a reach of 40 um. The group centres are
+listed below, from the south-west. A point that fell on an SRAM moved to the
+nearest edge of the cell area.
+
+======= ========== ========== ======= ========== ==========
+Group   x (um)     y (um)     Group   x (um)     y (um)
+======= ========== ========== ======= ========== ==========
+g00     39.37      30.24      g08     121.68     146.88
+g01     73.44      30.24      g09     25.20      205.20
+g02     107.51     30.24      g10     73.44      205.20
+g03     25.20      88.56      g11     121.68     205.20
+g04     73.44      88.56      g12     25.20      263.52
+g05     107.51     88.56      g13     73.44      263.52
+g06     25.20      146.88     g14     121.68     263.52
+g07     73.44      146.88
+======= ========== ========== ======= ========== ==========
+
+The cells are named ``spare_gNN_ROLE`` (for example ``spare_g07_nand2_1``),
+the tie cell ``spare_gNN_tie`` and its net ``spare_gNN_low``. The layout
+flow writes their placed origins to ``spares.csv`` in the block's build
+folder.
 
 10. Timing budgets
 ==================

@@ -35,6 +35,9 @@ step model python3 -m pytest -q -p no:cacheprovider tests
 # sign-off groups that need only the sources, coverage since RTL freeze
 step signoff_bench signoff run signoff/kakapo.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_bench
 
+# every testbench test on the RTL in four states
+step four_state make check-four-state FOUR_STATE_DIR=build/ci/four_state
+
 # synthesis through scan stitching, with the flow's own stops
 step flow make place-ci
 
@@ -46,6 +49,10 @@ step signoff_early signoff run signoff/kakapo.toml --early build/kakapo/3_scan_c
 
 # floorplan and scan targets
 step floorplan make check-floorplan
+
+# the release 1.0 base layout, equal to release 1.0's final DEF, and the
+# functional ECO on it
+step base_eco make build/kakapo/final.odb
 
 # the stack's constraints on its synthesized netlist, from the committed views
 step signoff_stack_early make stack-early STACK_EARLY_OUT=build/ci/signoff_stack_early

@@ -23,6 +23,7 @@ parser.add_argument("--top", default="kakapo")
 parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--record", help="chain list written by the layout flow")
 parser.add_argument("--out", required=True)
+parser.add_argument("--spare-prefix", default="spare_")
 args = parser.parse_args()
 
 failures = 0
@@ -162,12 +163,16 @@ for index in range(CHAINS):
                    "latch": latches[0] if latches else None, "flops": flops})
 
 # ---------------------------------------------------------------- coverage of flops
+# The spare flops hold no state and stay off the chains until a fix uses
+# them (Kakapo-LDPC specification, section 9.4).
 on_chains = set(name for chain in chains for name in chain["flops"])
 all_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
-off_chain = [name for name in all_flops if name not in on_chains]
-verdict("flops on chains", not off_chain,
-        "%d of %d scan flops stitched%s" % (len(on_chains), len(all_flops),
-                                            "" if not off_chain else ", first left out: " + off_chain[0]))
+spare_flops = [name for name in all_flops if name.lstrip("\\").startswith(args.spare_prefix)]
+off_chain = [name for name in all_flops if name not in on_chains and name not in spare_flops]
+verdict("flops on chains", not off_chain and not on_chains.intersection(spare_flops),
+        "%d of %d scan flops stitched, %d spare flops left off%s" % (
+            len(on_chains), len(all_flops) - len(spare_flops), len(spare_flops),
+            "" if not off_chain else ", first left out: " + off_chain[0]))
 
 lengths = [chain["length"] for chain in chains if chain["chain"] < 15]
 if lengths:

@@ -4,7 +4,7 @@
 
 # The feed points of the IR run follow the outline and are written by
 # scripts/power_sources.py from the final DEF (make power-sources).
-include = ["signoff/kakapo.limits.toml", "signoff/kakapo_power.toml"]
+include = ["signoff/kakapo.limits.toml", "signoff/kakapo_power.toml", "signoff/kakapo_frozen.toml"]
 design  = "designs/kakapo.json"
 
 [files]
