@@ -262,10 +262,11 @@ handoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib $(HANDOFF_SDC)
 	@cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
-# Every level from a clean checkout: the block's layout and its sign-off,
-# then the stack's layout from the block's views and its sign-off, then the
-# project's own checks. A level that fails does not stop the others; the
-# target fails at the end if any step did.
+# Every level from a clean checkout: the base layout, the ECO and the
+# block's sign-off, then the stack's layout from the block's views and its
+# sign-off, then the project's own checks and the release figures. A level
+# that fails does not stop the others; the target fails at the end if any
+# step did.
 .PHONY: signoff-block
 signoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	@status=0; \
@@ -273,6 +274,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	$(MAKE) --no-print-directory stack-gds stack-power-sources || status=1; \
 	$(MAKE) --no-print-directory stack-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv.

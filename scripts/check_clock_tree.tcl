@@ -45,8 +45,15 @@ unset_timing_derate
 # ---------------------------------------------------------------- sinks
 # Register clock pins include the SRAMs, whose Liberty has a clocked
 # interface. They are added by name as well, so that none can drop out.
+# The spare flops' clocks are tied low until a fix uses them (Kakapo-LDPC
+# specification, section 9.4), so they are counted apart.
 set sinks [dict create]
+set spare_sinks 0
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_sinks
+        continue
+    }
     dict set sinks [get_full_name $pin] $pin
 }
 set sram_pins 0
@@ -78,7 +85,7 @@ foreach {name pin} $sinks {
     if {!$found} { lappend unclocked $name }
 }
 verdict "$corner clocked sinks" [expr {[llength $unclocked] == 0}] \
-    "[expr {[dict size $sinks] - [llength $unclocked]}] of [dict size $sinks] sinks reached by a clock[expr {[llength $unclocked] ? ", first without: [lindex $unclocked 0]" : ""}]"
+    "[expr {[dict size $sinks] - [llength $unclocked]}] of [dict size $sinks] sinks reached by a clock, $spare_sinks spare flops left out[expr {[llength $unclocked] ? ", first without: [lindex $unclocked 0]" : ""}]"
 
 # ---------------------------------------------------------------- figures
 foreach clock {clk_core clk_ring} {
