@@ -510,11 +510,14 @@ all 16                  12,753 (R11)    102,024
 The lengths through eight copies are eight times the block's. ``check-scan``
 flushed all 16 chains of the block through their lockup latches and gates,
 and every pattern came out after exactly the chain's length (R11, on the
-layout of R09), so the latch adds no shift cycle. R16 passed the same check
-on the layout of R15, and its record keeps no chain length. The scan path through the stack is not simulated,
-because the block's RTL drives ``scan_out`` to 0 until the chains are
-stitched in layout. It is timed in both modes by the stack's sign-off and
-by ``check-stack-flat`` in ``shift`` (R16).
+layout of R09), so the latch adds no shift cycle. The 15 spare flops of
+release 1.1 stay off the chains (section 10.3). ``check-stack-scan`` shifts a
+256-bit random pattern through every chain of the routed stack, with each
+copy simulated from the block's routed netlist and no delays, and every
+pattern leaves after exactly the chained length of the table (R21). With
+one hop between copies left open, or one copy bypassed on chain 15, the
+check fails. The hops themselves are timed in both modes by the stack's
+sign-off and by ``check-stack-flat`` in ``shift``.
 
 6.2 Chaining and shift
 ----------------------
@@ -696,7 +699,71 @@ on a flat setup slack below 0 at SS, a flat hold slack below 0 at SS or FF, a
 bus timed in one run only, and a boundary slack that differs from the views'
 by more than 10 ps.
 
-10. Open items
+10. Release 1.1
+===============
+
+10.1 Change
+-----------
+
+Release 1.1 changes one thing in the function: the port registers of the
+decoded output load the queue's head only when it holds a beat. While
+``dec_valid`` is 0, ``dec_data`` and ``dec_last`` hold the last beat shown,
+or 0 after a core reset, so a chip's four-state simulation no longer sees
+them unknown (Kakapo-LDPC interface, section 2). Every beat shown while
+``dec_valid`` is 1 is the same as in release 1.0.
+
+The change was made as an ECO on release 1.0's routed layout. The base is
+rebuilt by ``make`` from the committed files and must give release 1.0's
+final DEF. The ECO replaced the gates in front of the 65 data and last
+registers, added 15 groups of spare cells and routed the changed nets
+again. No cell of release 1.0 moved or changed size. The sign-off's frozen
+check holds pins, pin order, outline and placement against the base, with
+the 311 removed gates listed, and counts 698 cells added and 1,321 nets
+rerouted (R21).
+
+10.2 Files to swap
+------------------
+
+The abstract (``kakapo.lef``) and the pin order are equal to release
+1.0's byte for byte, so the stack's floorplan, pins and power grid stand.
+Integration swaps the files below and times the stack again.
+
+================================ =================================================================
+File                             Change from release 1.0
+================================ =================================================================
+``kakapo.gds``                   new cells and wires in the ECO's area and at the spare groups
+``kakapo.v``                     the new gates, the removed ones and the spares
+``kakapo_*.spef``                the rerouted nets
+``kakapo_ss.lib`` and TT, FF     only the ``dec_*`` arcs moved by more than 2 ps: clock to
+                                 ``dec_data`` up to 40.7 ps later at SS, ``dec_last`` 20.0 ps,
+                                 ``dec_valid`` 10.4 ps; ``dec_ready`` setup 7.2 ps more and hold
+                                 19.6 ps less (R21)
+``kakapo_*_arrival.tcl``         unchanged, since the clock tree is release 1.0's
+``kakapo_func.sdc``,             the reference register of the port delays, which is the register
+``kakapo_shift.sdc``             nearest the mean clock arrival
+================================ =================================================================
+
+10.3 Spare cells
+----------------
+
+The block carries 15 groups of 13 spare cells each (195 cells), spread so
+that every point of the standard-cell area lies within 38.0 um of a group
+(Kakapo-LDPC specification, section 9.4, which lists the contents and the
+group centres). The cells are named ``spare_gNN_ROLE``, the tie cell of a
+group ``spare_gNN_tie`` and its net ``spare_gNN_low``. The layout flow
+writes each cell's placed origin to ``spares.csv`` in the block's build
+folder (columns ``group``, ``instance``, ``master``, ``x`` and ``y`` in
+um).
+
+Every input of a spare is held low by its group's tie cell, the clock of
+the spare flop included, and every output is open. The gates and tie cells
+are dont_touch, which the database also enforces on their connections, so a
+metal-only fix must clear dont_touch on the cells that it uses before it
+moves their inputs. The spare flops are not dont_touch, because a
+dont_touch flop stops the clock tree builder, and the timer lists their
+tied clock pins as unclocked (15 pins). They are not on the scan chains.
+
+11. Open items
 ==============
 
 The open items are listed below (Kakapo-LDPC README, section 4). Every

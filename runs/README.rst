@@ -24,8 +24,9 @@ R15  block east column, views     f51ec09         +199.3    0         +13.5     
 R16  make signoff, clean clone    c715fcb         +199.2    0         +13.0      n/a       0    11,027      ``r16_clean_signoff.rst``
 R17  make signoff, release cand.  947e583         +199.2    0         +13.0      n/a       0    11,027      ``r17_clean_signoff.rst``
 R18  release runs, both levels    947e583         +199.2    0         +13.0      n/a       0    11,027      ``r18_release.rst``
-R19  idle watch, mutant probes     20f16ba (tree)  n/a       n/a       n/a        n/a       n/a  n/a         ``r19_idle_watch.rst``
-R20  make signoff, uninterrupted   cd7d510         +199.2    0         +13.0      n/a       0    11,027      ``r20_clean_signoff.rst``
+R19  idle watch, mutant probes    20f16ba (tree)  n/a       n/a       n/a        n/a       n/a  n/a         ``r19_idle_watch.rst``
+R20  make signoff, uninterrupted  cd7d510         +199.2    0         +13.0      n/a       0    11,027      ``r20_clean_signoff.rst``
+R21  release 1.1 ECO and checks   4f47b41 (tree)  +197.1    0         +13.0      n/a       0    11,062      ``r21_release_1_1_eco.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
