@@ -686,14 +686,18 @@ path-kinds path-kinds-block path-kinds-stack:
 # pin or arc that is missing or unreadable exits 2 and fails.
 VIEWS_BASE ?= $(BASE_BUILD)/views
 
-.PHONY: compare-views release-figures
+.PHONY: compare-views release-figures path-kinds-base
+
+# The same kinds on release 1.0's base layout, to show what the ECO moved.
+path-kinds-base:
+	@$(MAKE) --no-print-directory path-kinds-block LAYOUT=base BUILD=$(BASE_BUILD) PATH_KINDS_DIR=build/release/path_kinds_base
 
 compare-views: base-views $(BUILD)/views/kakapo_ff.lib
 	@mkdir -p build/release
 	@python3 scripts/compare_views.py $(VIEWS_BASE) $(VIEWS_DIR) > build/release/compare_views.txt; \
 	status=$$?; cat build/release/compare_views.txt; [ $$status -le 1 ]
 
-release-figures: compare-views path-kinds
+release-figures: compare-views path-kinds path-kinds-base
 
 # ============================================================================
 # Stack of eight copies

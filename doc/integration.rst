@@ -586,10 +586,17 @@ The block's figure is that of the layout of R15, as R17 built it again
 from a clean checkout (0.71% in R14 on the layout of R09 as well).
 
 The sign-off's ``ir`` at the stack stays open with a 'tool:' reason. Its
-solver draws each copy's power from the copy's M7 pins on the copy's
-mid-height row, so its figure holds the copies' own M7 drop as well as the
-stack's share, with each copy's current bunched on that row. The sign-off
-read 6.61% and 5.58% in R10 and R14. The project's ``check-stack-ir``
+voltage file lists one VDD and one VSS terminal for each copy, on M1 at the
+copy's centre, for example::
+
+   u_dec5,VDD,M1,84.6720,1617.8400,0.654057
+   u_dec7,VSS,M1,83.6480,2205.3600,0.038791
+
+so the solver attaches each copy's whole current at that one point, and the
+copies read 0.654 to 0.670 V on VDD by where their centre falls against the
+M9 straps (R20). Its figure thus holds each copy's current bunched at one
+point rather than the stack's share of M8 and M9. The sign-off read 6.61%
+and 5.58% in R10 and R14, and 6.56% and 5.54% since R16. The project's ``check-stack-ir``
 spreads each copy's power over its M7 pins where the block's run is fed,
 takes each copy at 103.4 mA (R16), and stands in for it.
 
@@ -774,8 +781,9 @@ and the first three rows hold all of those entries.
 Item                                   State
 ====================================== ==================================================================
 stack IR drop                          ``ir`` 6.56% (VDD) and 5.54% (VSS) against 2% (R16), open with a
-                                       'tool:' reason, because the solver bunches each copy's current on
-                                       the copy's mid-height row of M7 pins (section 7.2).
+                                       'tool:' reason: its voltage file holds one terminal a copy, at the
+                                       copy's centre, so the solver attaches each copy's whole current at
+                                       one point (section 7.2).
                                        ``check-stack-ir`` stands in at 1.045% and 1.006% (R16), both
                                        estimates.
 block mutant survivors                 mutants 7, 12, 21 and 108 of R14's draw change no output, and each
@@ -803,5 +811,4 @@ stack mutant survivors                 mutants 4, 11, 14 and 23 and control muta
 SRAM models                            the SRAMs have a typical timing view only, derated by 10% at
                                        every corner, and an assumed power, so every figure on an SRAM
                                        path, the power and the IR figures are estimates (section 8)
-scan path through the stack            timed, not simulated (section 6.1)
 ====================================== ==================================================================
