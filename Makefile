@@ -343,6 +343,9 @@ SIM_MODELS    := $(CELL_MODELS) $(wildcard sim/*.sv)
 CORE_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("designs/$(BLOCK).json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 SCAN_NETLIST  ?= $(BUILD)/final.v
+# The ECO changes no scan chain, so release 1.1 keeps the chain record that
+# the base layout's stitching wrote.
+SCAN_RECORD   ?= $(if $(filter base,$(LAYOUT)),$(BUILD),$(BASE_BUILD))/scan_chains.txt
 XPROP_NETLIST ?= $(BUILD)/final.v
 POWER_NETLIST ?= $(BUILD)/final.v
 LAYOUT_DB     ?= $(BUILD)/final.odb
@@ -371,7 +374,7 @@ $(CELL_MODELS): scripts/cell_models.sh $(wildcard sim/*.sv)
 check-scan: $(CELL_MODELS)
 	@rm -f $(CHECKS_DIR)/scan_chains.json
 	@python3 scripts/scan_trace.py --netlist $(SCAN_NETLIST) --models $(SIM_MODELS) \
-	    --record $(BUILD)/scan_chains.txt --out $(CHECKS_DIR)/scan_chains.json; traced=$$?; \
+	    --record $(SCAN_RECORD) --out $(CHECKS_DIR)/scan_chains.json; traced=$$?; \
 	cycles=$$(python3 -c 'import json, sys; print(2 * max(c["length"] for c in json.load(open(sys.argv[1]))) + 100)' \
 	    $(CHECKS_DIR)/scan_chains.json) || { echo "FAIL scan: no chain traced"; exit 1; }; \
 	( $(call simulate,scan_flush_tb,$(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_flush_tb.sv,+cycles=$$cycles,$(CHECKS_DIR)/scan_flush.log) ) \
@@ -605,7 +608,7 @@ define stack_scan
 	@mkdir -p $(2)
 	@status=0; \
 	python3 scripts/scan_trace.py --netlist $(STACK_SCAN_BLOCK) --models $(STACK_SCAN_MODELS) \
-	    --record $(BUILD)/scan_chains.txt --out $(2)/block_chains.json > $(2)/block_trace.log; \
+	    --record $(SCAN_RECORD) --out $(2)/block_chains.json > $(2)/block_trace.log; \
 	python3 scripts/stack_scan.py trace --netlist $(1) --block-netlist $(STACK_SCAN_BLOCK) \
 	    --block-chains $(2)/block_chains.json --block-log $(2)/block_trace.log --models $(STACK_SCAN_MODELS) \
 	    --out $(2)/stack_chains.json || status=1; \
