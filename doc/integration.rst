@@ -25,6 +25,12 @@ north. Their ring and scan chains pass from each copy to the next by
 abutment. Ports, packets and registers are given in the Kakapo-LDPC
 interface, and function and layout in the Kakapo-LDPC specification.
 
+Release 1.1 is commit 2d776bb, release 1.0's layout with the decoded
+output's fix made as an ECO and 15 groups of spare cells (section 10). Its
+``make signoff`` from a clean checkout (run R22) judged both levels with the
+release bars: the block passed, and the stack failed on ``ir`` alone. The
+rest of this section describes release 1.0, which is 1.1's base.
+
 Release 1.0 is commit 947e583. Its ``make signoff`` from a clean checkout
 (run R17) rebuilt the block from synthesis on the floorplan of R15, whose
 east column of SRAMs is abutted from the south, and gave SIGNOFF PASS on
@@ -514,7 +520,7 @@ layout of R09), so the latch adds no shift cycle. The 15 spare flops of
 release 1.1 stay off the chains (section 10.3). ``check-stack-scan`` shifts a
 256-bit random pattern through every chain of the routed stack, with each
 copy simulated from the block's routed netlist and no delays, and every
-pattern leaves after exactly the chained length of the table (R21). With
+pattern leaves after exactly the chained length of the table (R21, R22). With
 one hop between copies left open, or one copy bypassed on chain 15, the
 check fails. The hops themselves are timed in both modes by the stack's
 sign-off and by ``check-stack-flat`` in ``shift``.
@@ -726,7 +732,7 @@ registers, added 15 groups of spare cells and routed the changed nets
 again. No cell of release 1.0 moved or changed size. The sign-off's frozen
 check holds pins, pin order, outline and placement against the base, with
 the 311 removed gates listed, and counts 698 cells added and 1,321 nets
-rerouted (R21).
+rerouted (R21, R22).
 
 10.2 Files to swap
 ------------------
@@ -744,7 +750,7 @@ File                             Change from release 1.0
 ``kakapo_ss.lib`` and TT, FF     only the ``dec_*`` arcs moved by more than 2 ps: clock to
                                  ``dec_data`` up to 40.7 ps later at SS, ``dec_last`` 20.0 ps,
                                  ``dec_valid`` 10.4 ps; ``dec_ready`` setup 7.2 ps more and hold
-                                 19.6 ps less (R21)
+                                 19.6 ps less (R21, R22)
 ``kakapo_*_arrival.tcl``         unchanged, since the clock tree is release 1.0's
 ``kakapo_func.sdc``,             the reference register of the port delays, which is the register
 ``kakapo_shift.sdc``             nearest the mean clock arrival
