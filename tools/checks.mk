@@ -18,7 +18,7 @@ layout_session = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
 # gate simulation, writing every signal to a VCD or the block's activity to
 # a SAIF
 bench_options = --top kakapo_tb -nospecify --threads $(THREADS) --build-threads $(THREADS) \
-                --timescale 1ns/1ps -Itb -y tb +libext+.sv --two-state=random:1 --two-state-module $(BLOCK)
+                --timescale 1ns/1ps -Itb -y tb +libext+.sv --two-state=random:1 --two-state-module $(DESIGN_TOP)
 bench_vcd  = poppy sim $(bench_options) -vcd $(4) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 bench_saif = poppy sim $(bench_options) --activity $(4) --activity-scope kakapo_tb.dut $(1) $(2) > $(3) 2>&1 \
              || { tail -20 $(3); exit 1; }

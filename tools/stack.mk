@@ -17,6 +17,6 @@ synthesize_stack = gatesyn --top kakapo_stack --threads $(THREADS) \
 
 # ---------------------------------------------------------------- layout
 # $(call stack_lay_out,SCRIPT,LOG)
-stack_lay_out = FLOW_BLOCK=kakapo_stack FLOW_BUILD=$(STACK_BUILD) FLOW_THREADS=$(THREADS) \
+stack_lay_out = FLOW_BLOCK=$(STACK) FLOW_BUILD=$(STACK_BUILD) FLOW_THREADS=$(THREADS) \
                 laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
                 || { grep -m5 -i 'error' $(2); exit 1; }
