@@ -11,9 +11,45 @@ include tools/stack.mk
 # Physical design
 # ============================================================================
 
+# GRADE=1200 builds the speed grade 1200 beside the 900 MHz grade: its own
+# design file, constraints, flow settings and build folders, laid out from
+# the synthesized netlist in full (LAYOUT=full) rather than by the release
+# 1.1 ECO. The 900 MHz grade is the default.
+GRADE ?= 900
+ifeq ($(GRADE),1200)
+BLOCK     := kakapo_1200
+LAYOUT    := full
+PIN_ORDER := flow/kakapo/pins.csv
+STACK_PIN_ORDER := flow/kakapo_stack/pins.csv
+# Release 1.1's views stand in views/, the grade's in views/kakapo_1200/.
+COMMITTED_VIEWS := views/kakapo_1200
+PICTURE   := doc/layout_routed_1200.png
+STACK_SIGNOFF_OUT := build/signoff_stack_1200
+# Crossings and asynchronous inputs are bounded by one core period (ps).
+CROSSING_MAX_DELAY := 833
+# The grade's views are compared with release 1.1's committed views.
+VIEWS_BASE := views
+# The grade's layout runs at a thread count of its own, pinned so that
+# every run of it repeats.
+THREADS   := 8
+else ifneq ($(GRADE),900)
+$(error GRADE is 900 or 1200, not $(GRADE))
+endif
+
 BLOCK     ?= kakapo
 BUILD     ?= build/$(BLOCK)
 STAMPS    := $(BUILD)/stamps
+PIN_ORDER ?= flow/$(BLOCK)/pins.csv
+# The stack of eight copies of the block: kakapo_stack, or kakapo_stack_1200
+# for the grade.
+STACK     := $(patsubst kakapo%,kakapo_stack%,$(BLOCK))
+# Both grades keep the top module's name.
+DESIGN_TOP := kakapo
+STACK_PIN_ORDER ?= flow/$(STACK)/pins.csv
+COMMITTED_VIEWS ?= views
+PICTURE   ?= doc/layout_routed.png
+STACK_SIGNOFF_OUT ?= build/signoff_stack
+CROSSING_MAX_DELAY ?= 1000
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BLOCK).json"))["files"]))' 2>/dev/null)
 
 FLOW_COMMON := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK)_func.sdc
@@ -26,7 +62,7 @@ global-place: $(BUILD)/2_global_place.odb
 scan-chains:  $(BUILD)/3_scan_chains.odb
 place:        $(BUILD)/4_place.odb
 clock-tree:   $(BUILD)/5_clock_tree.odb
-picture:      doc/layout_routed.png
+picture:      $(PICTURE)
 
 # Each stage depends on a stamp that holds the hashes of its inputs. The
 # stamp is rewritten only when a hash changes, so a stage is redone when the
@@ -48,7 +84,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	@grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells$$' $(BUILD)/synth_cells.txt
 
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.v $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
-                         flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pins.csv FORCE
+                         flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(PIN_ORDER) FORCE
 	$(content_stamp)
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -146,6 +182,14 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	    && echo "base: final DEF sha256 $$(cut -c1-16 $(BASE_DEF_SHA))..., equal to release 1.0" \
 	    || { echo "base: final DEF sha256 $$(sha256sum $(BUILD)/final.def | cut -c1-64) differs from release 1.0"; exit 1; }
 
+else ifeq ($(LAYOUT),full)
+
+# The speed grade 1200 is laid out in full by the flow above.
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	@echo "fill and hand-off files: $(BLOCK)"
+	@$(call lay_out,flow/lib/finish.tcl,$(BUILD)/9_finish.log)
+	@$(STAGE_FIGURES) $(BUILD)/final_timing.rpt
+
 else
 
 base-rtl:
@@ -201,7 +245,7 @@ GDS_CELLS = $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/gds.py
 	@echo "GDS: $(BLOCK)"
-	@klayout -zz -r flow/lib/gds.py -rd def=$(BUILD)/final.def -rd out=$@ -rd top=$(BLOCK) \
+	@klayout -zz -r flow/lib/gds.py -rd def=$(BUILD)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	    > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/gds.log
@@ -228,11 +272,17 @@ power-sources: $(BUILD)/final.odb scripts/power_sources.py
 HANDOFF_VIEWS := kakapo.lef kakapo.sdc kakapo_pins.csv \
                  $(foreach corner,ss tt ff,kakapo_$(corner).lib kakapo_$(corner)_arrival.tcl)
 
+# The speed grade 1200 keeps release 1.1's abstract and pin order, which its
+# sign-off holds it to, so only its timing views, arrivals and constraints
+# are committed, in views/kakapo_1200/.
+SHARED_VIEWS := $(if $(filter full,$(LAYOUT)),kakapo.lef kakapo_pins.csv)
+OWN_VIEWS    := $(filter-out $(SHARED_VIEWS),$(HANDOFF_VIEWS))
+
 .PHONY: commit-views
 commit-views: $(BUILD)/views/kakapo_ff.lib
-	@mkdir -p views
-	@for file in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
-	@ls -l $(addprefix views/,$(HANDOFF_VIEWS))
+	@mkdir -p $(COMMITTED_VIEWS)
+	@for file in $(OWN_VIEWS); do cp $(BUILD)/views/$$file $(COMMITTED_VIEWS)/$$file; done
+	@ls -l $(addprefix $(COMMITTED_VIEWS)/,$(OWN_VIEWS))
 
 # ============================================================================
 # Hand-off set
@@ -284,7 +334,7 @@ signoff-block: $(BUILD)/final.gds $(BUILD)/views/kakapo_ff.lib power-sources
 	signoff run signoff/$(BLOCK).toml --out build/signoff_$(BLOCK) $(SIGNOFF_FLAGS)
 
 # The drawn picture is reduced to a palette to keep the committed file small.
-doc/layout_routed.png: $(BUILD)/final.odb flow/lib/picture.tcl
+$(PICTURE): $(BUILD)/final.odb flow/lib/picture.tcl
 	@$(call draw,$(BUILD)/final.def,$(BUILD)/layout_routed_full.png)
 	@pngquant --quality=40-80 --speed 1 --force --output $@ $(BUILD)/layout_routed_full.png
 
@@ -345,7 +395,7 @@ CORE_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("designs/
 SCAN_NETLIST  ?= $(BUILD)/final.v
 # The ECO changes no scan chain, so release 1.1 keeps the chain record that
 # the base layout's stitching wrote.
-SCAN_RECORD   ?= $(if $(filter base,$(LAYOUT)),$(BUILD),$(BASE_BUILD))/scan_chains.txt
+SCAN_RECORD   ?= $(if $(filter base full,$(LAYOUT)),$(BUILD),$(BASE_BUILD))/scan_chains.txt
 XPROP_NETLIST ?= $(BUILD)/final.v
 POWER_NETLIST ?= $(BUILD)/final.v
 LAYOUT_DB     ?= $(BUILD)/final.odb
@@ -433,7 +483,7 @@ check-idle-power: $(CELL_MODELS)
 # bench may not do, so the benches compile it only here. The block runs from
 # a random two-state start, as in the sign-off's simulations. IDLE_STACK_RTL and
 # IDLE_BLOCK_RTL can name another RTL, and IDLE_PLUSARGS more plusargs.
-IDLE_STACK_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BLOCK)_stack.json"))["files"]))' 2>/dev/null)
+IDLE_STACK_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(STACK).json"))["files"]))' 2>/dev/null)
 IDLE_BLOCK_RTL   ?= $(RTL_FILES)
 IDLE_BLOCK_BENCH := tb/clock_reset.sv tb/ring_host.sv tb/chan_source.sv tb/dec_sink.sv tb/dec_checker.sv \
                     tb/port_protocol.sv tb/kakapo_tb.sv
@@ -456,7 +506,7 @@ check-idle-watch:
 	done; \
 	for test in $(IDLE_BLOCK_TESTS); do \
 	    log=$(CHECKS_DIR)/idle_watch_block_$$test.log; \
-	    ( $(call simulate_random,kakapo_tb,$(BLOCK),+define+IDLE_WATCH $(IDLE_BLOCK_RTL) $(wildcard sim/*.sv) \
+	    ( $(call simulate_random,kakapo_tb,$(DESIGN_TOP),+define+IDLE_WATCH $(IDLE_BLOCK_RTL) $(wildcard sim/*.sv) \
 	      tb/idle_watch.sv $(IDLE_BLOCK_BENCH),+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) \
 	      > /dev/null; \
 	    $(call idle_verdict,$$log,block test=$$test) || status=1; \
@@ -465,12 +515,12 @@ check-idle-watch:
 
 .PHONY: check-four-state
 
-# Every test of the block's and the stack's testbench on the RTL in four
-# states, so that a flop which no reset or write reaches stays unknown. The
+# Every test of the block's testbench, its two-copy chain bench and the
+# stack's testbench on the RTL in four states, so that a flop which no reset or write reaches stays unknown. The
 # benches fail on a control output that is unknown after its reset. Each run
 # gets the time that the sign-off gives its bench. FOUR_STATE_RTL_DIR can
-# name another RTL folder, and FOUR_STATE_BLOCK_RTL and FOUR_STATE_STACK_RTL
-# other file lists.
+# name another RTL folder, and FOUR_STATE_BLOCK_RTL, FOUR_STATE_CHAIN_RTL and
+# FOUR_STATE_STACK_RTL other file lists.
 design_field = $(shell python3 -c 'import json, sys; from functools import reduce; \
                value = reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
                print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2) 2>/dev/null)
@@ -478,16 +528,27 @@ design_field = $(shell python3 -c 'import json, sys; from functools import reduc
 FOUR_STATE_DIR       ?= $(CHECKS_DIR)/four_state
 FOUR_STATE_RTL_DIR   ?= rtl
 FOUR_STATE_BLOCK_RTL ?= $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(call design_field,$(BLOCK),files))
-FOUR_STATE_STACK_RTL ?= $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(call design_field,$(BLOCK)_stack,files))
+FOUR_STATE_STACK_RTL ?= $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(call design_field,$(STACK),files))
 
 FOUR_STATE_BLOCK_TOP     := $(call design_field,$(BLOCK),bench top)
 FOUR_STATE_BLOCK_SECONDS := $(call design_field,$(BLOCK),bench seconds)
 FOUR_STATE_BLOCK_BENCH   := $(call design_field,$(BLOCK),bench files)
 FOUR_STATE_BLOCK_TESTS   := $(patsubst +test=%,%,$(call design_field,$(BLOCK),bench plusargs))
-FOUR_STATE_STACK_TOP     := $(call design_field,$(BLOCK)_stack,bench top)
-FOUR_STATE_STACK_SECONDS := $(call design_field,$(BLOCK)_stack,bench seconds)
-FOUR_STATE_STACK_BENCH   := $(call design_field,$(BLOCK)_stack,bench files)
-FOUR_STATE_STACK_TESTS   := $(patsubst +test=%,%,$(call design_field,$(BLOCK)_stack,bench plusargs))
+# The two-copy chain bench is an extra bench of the block's sign-off
+# configuration, and gets the block bench's time.
+extra_bench_field = $(shell python3 -c 'import sys, tomllib; \
+                    bench = [b for b in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] if b["top"] == sys.argv[2]]; \
+                    print(" ".join(bench[0][sys.argv[3]]) if len(bench) == 1 else "")' signoff/$(1).toml $(2) $(3) 2>/dev/null)
+
+FOUR_STATE_CHAIN_RTL     ?= $(FOUR_STATE_BLOCK_RTL)
+FOUR_STATE_CHAIN_TOP     := kakapo_chain_tb
+FOUR_STATE_CHAIN_SECONDS := $(FOUR_STATE_BLOCK_SECONDS)
+FOUR_STATE_CHAIN_BENCH   := $(call extra_bench_field,$(BLOCK),kakapo_chain_tb,files)
+FOUR_STATE_CHAIN_TESTS   := $(patsubst +test=%,%,$(call extra_bench_field,$(BLOCK),kakapo_chain_tb,plusargs))
+FOUR_STATE_STACK_TOP     := $(call design_field,$(STACK),bench top)
+FOUR_STATE_STACK_SECONDS := $(call design_field,$(STACK),bench seconds)
+FOUR_STATE_STACK_BENCH   := $(call design_field,$(STACK),bench files)
+FOUR_STATE_STACK_TESTS   := $(patsubst +test=%,%,$(call design_field,$(STACK),bench plusargs))
 
 # $(call four_state_verdict,STATUS,LOG,ITEM,SECONDS)
 four_state_verdict = \
@@ -522,6 +583,7 @@ check-four-state:
 	@rm -f $(FOUR_STATE_DIR)/*.log
 	@status=0; \
 	$(call four_state_runs,block,BLOCK); \
+	$(call four_state_runs,chain,CHAIN); \
 	$(call four_state_runs,stack,STACK); \
 	exit $$status
 
@@ -531,13 +593,13 @@ check-views:
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    name=$$(echo $$corner | tr A-Z a-z); \
-	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/$(BLOCK)_$$name.lib --corner $$corner \
+	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/kakapo_$$name.lib --corner $$corner \
 	        --plan $(CHECKS_DIR)/views_$${name}_arcs.txt || { status=1; continue; }; \
 	    rm -f $(CHECKS_DIR)/views_$${name}_block.txt; \
 	    ( CHECK_CORNER=$$corner VIEW_PLAN=$(CHECKS_DIR)/views_$${name}_arcs.txt \
 	      VIEW_FIGURES=$(CHECKS_DIR)/views_$${name}_block.txt VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) \
 	      $(call layout_session,scripts/check_views.tcl,$(CHECKS_DIR)/views_$$name.log) ) || { status=1; continue; }; \
-	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/$(BLOCK)_$$name.lib --corner $$corner \
+	    python3 scripts/check_views.py --lib $(VIEWS_DIR)/kakapo_$$name.lib --corner $$corner \
 	        --figures $(CHECKS_DIR)/views_$${name}_block.txt --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
 	        --delay-derate $(VIEW_DERATE) || status=1; \
 	done; \
@@ -547,7 +609,7 @@ check-views:
 # one pair of sessions a corner. The view session runs first, because it
 # writes the names of the stack's boundary nets.
 STACK_INPUTS = $(STACK_BUILD)/final.v $(STACK_BUILD)/final.spef $(BUILD)/final.v $(BUILD)/final.spef \
-               $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(BLOCK)_$(corner).lib $(VIEWS_DIR)/$(BLOCK)_$(corner)_arrival.tcl)
+               $(foreach corner,ss tt ff,$(VIEWS_DIR)/kakapo_$(corner).lib $(VIEWS_DIR)/kakapo_$(corner)_arrival.tcl)
 
 check-stack-flat:
 	@python3 scripts/check_stack_flat.py --inputs $(STACK_INPUTS)
@@ -559,7 +621,7 @@ check-stack-flat:
 	    rm -f $(STACK_BUILD)/checks/stack_*_$$name.txt; \
 	    for mode in liberty flat; do \
 	        ( CHECK_CORNER=$$corner STACK_MODE=$$mode STACK_SDC_MODE=$$sdc STACK_DIR=$(STACK_BUILD) \
-	          STACK_NETS=$(STACK_BUILD)/checks/stack_nets_$$name.txt \
+	          STACK_NETS=$(STACK_BUILD)/checks/stack_nets_$$name.txt CROSSING_MAX_DELAY=$(CROSSING_MAX_DELAY) \
 	          STACK_FIGURES=$(STACK_BUILD)/checks/stack_$${mode}_$$name.txt \
 	          $(call layout_session,scripts/stack_timing.tcl,$(STACK_BUILD)/checks/stack_$${mode}_$$name.log) ) \
 	            || status=1; \
@@ -576,8 +638,8 @@ check-stack-flat:
 # each copy's current from the middle of its M7 pins.
 BLOCK_REPORT ?= build/signoff_$(BLOCK)/report.json
 check-stack-ir:
-	@python3 scripts/check_stack_flat.py --inputs $(STACK_BUILD)/final.def signoff/$(BLOCK)_stack_power.toml $(BLOCK_REPORT)
-	@python3 scripts/stack_ir.py --def $(STACK_BUILD)/final.def --sources signoff/$(BLOCK)_stack_power.toml \
+	@python3 scripts/check_stack_flat.py --inputs $(STACK_BUILD)/final.def signoff/$(STACK)_power.toml $(BLOCK_REPORT)
+	@python3 scripts/stack_ir.py --def $(STACK_BUILD)/final.def --sources signoff/$(STACK)_power.toml \
 	    --power-mw $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(BLOCK_REPORT))
 
 # Scan shift through every chain of the routed stack, from scan_in through
@@ -688,6 +750,7 @@ path-kinds path-kinds-block path-kinds-stack:
 # flow. Differences are listed and exit 1, which is a result here; a file,
 # pin or arc that is missing or unreadable exits 2 and fails.
 VIEWS_BASE ?= $(BASE_BUILD)/views
+COMPARE_VIEWS_NEEDS := $(if $(filter full,$(LAYOUT)),,base-views)
 
 .PHONY: compare-views release-figures path-kinds-base
 
@@ -695,12 +758,12 @@ VIEWS_BASE ?= $(BASE_BUILD)/views
 path-kinds-base:
 	@$(MAKE) --no-print-directory path-kinds-block LAYOUT=base BUILD=$(BASE_BUILD) PATH_KINDS_DIR=build/release/path_kinds_base
 
-compare-views: base-views $(BUILD)/views/kakapo_ff.lib
+compare-views: $(COMPARE_VIEWS_NEEDS) $(BUILD)/views/kakapo_ff.lib
 	@mkdir -p build/release
 	@python3 scripts/compare_views.py $(VIEWS_BASE) $(VIEWS_DIR) > build/release/compare_views.txt; \
 	status=$$?; cat build/release/compare_views.txt; [ $$status -le 1 ]
 
-release-figures: compare-views path-kinds path-kinds-base
+release-figures: compare-views path-kinds $(if $(filter full,$(LAYOUT)),,path-kinds-base)
 
 # ============================================================================
 # Stack of eight copies
@@ -714,12 +777,12 @@ release-figures: compare-views path-kinds path-kinds-base
         stack-power-sources stack-signoff stack-early stack-port-stage
 
 STACK_STAMPS := $(STACK_BUILD)/stamps
-STACK_VIEWS  := build/kakapo/views
+STACK_VIEWS  := $(BUILD)/views
 STACK_COPY   := $(STACK_VIEWS)/kakapo.lef $(foreach corner,ss tt ff,$(STACK_VIEWS)/kakapo_$(corner).lib \
-                $(STACK_VIEWS)/kakapo_$(corner)_arrival.tcl) build/kakapo/final.gds
-STACK_COMMON := flow/lib/common.tcl flow/lib/stack_common.tcl flow/kakapo_stack/setup.tcl \
-                constraints/kakapo_stack_func.sdc constraints/kakapo_stack_copies.tcl
-STACK_LATE   := $(STACK_COMMON) flow/kakapo_stack/route.tcl
+                $(STACK_VIEWS)/kakapo_$(corner)_arrival.tcl) $(BUILD)/final.gds
+STACK_COMMON := flow/lib/common.tcl flow/lib/stack_common.tcl flow/$(STACK)/setup.tcl \
+                constraints/$(STACK)_func.sdc constraints/$(STACK)_copies.tcl
+STACK_LATE   := $(STACK_COMMON) flow/$(STACK)/route.tcl
 
 define stack_stamp
 	@mkdir -p $(@D)
@@ -735,39 +798,39 @@ stack-route:     $(STACK_BUILD)/4_route.odb
 stack-finish:    $(STACK_BUILD)/final.odb
 stack-gds:       $(STACK_BUILD)/final.gds
 
-$(STACK_STAMPS)/synth.sha: rtl/kakapo_stack.sv constraints/kakapo_stack_func.sdc constraints/kakapo_stack_copies.tcl \
+$(STACK_STAMPS)/synth.sha: rtl/kakapo_stack.sv constraints/$(STACK)_func.sdc constraints/$(STACK)_copies.tcl \
                           tools/stack.mk FORCE
 	$(stack_stamp)
 
 $(STACK_BUILD)/synth.v: $(STACK_STAMPS)/synth.sha
-	@echo "synthesis: kakapo_stack"
-	@$(call synthesize_stack,$(STACK_BUILD),constraints/kakapo_stack_func.sdc,$(STACK_VIEWS)/kakapo_ss.lib,rtl/kakapo_stack.sv)
+	@echo "synthesis: $(STACK)"
+	@$(call synthesize_stack,$(STACK_BUILD),constraints/$(STACK)_func.sdc,$(STACK_VIEWS)/kakapo_ss.lib,rtl/kakapo_stack.sv)
 	@grep -c '^ *kakapo u_dec' $@ | sed 's/^/copies in the netlist: /'
 
 $(STACK_STAMPS)/floorplan.sha: $(STACK_BUILD)/synth.v $(STACK_COMMON) flow/lib/stack_floorplan.tcl \
-                               flow/kakapo_stack/floorplan.tcl flow/kakapo_stack/pdn.tcl flow/kakapo_stack/pins.csv FORCE
+                               flow/$(STACK)/floorplan.tcl flow/$(STACK)/pdn.tcl $(STACK_PIN_ORDER) FORCE
 	$(stack_stamp)
 
 $(STACK_BUILD)/1_floorplan.odb: $(STACK_STAMPS)/floorplan.sha
-	@echo "floorplan: kakapo_stack"
+	@echo "floorplan: $(STACK)"
 	@$(call stack_lay_out,flow/lib/stack_floorplan.tcl,$(STACK_BUILD)/1_floorplan.log)
 	@cat $(STACK_BUILD)/floorplan.txt
 
 $(STACK_STAMPS)/place.sha: $(STACK_BUILD)/1_floorplan.odb $(STACK_LATE) flow/lib/stack_place.tcl \
-                           flow/lib/stack_spine.tcl flow/kakapo_stack/buffers.tcl FORCE
+                           flow/lib/stack_spine.tcl flow/$(STACK)/buffers.tcl FORCE
 	$(stack_stamp)
 
 $(STACK_BUILD)/2_place.odb: $(STACK_STAMPS)/place.sha
-	@echo "port buffers: kakapo_stack"
+	@echo "port buffers: $(STACK)"
 	@$(call stack_lay_out,flow/lib/stack_place.tcl,$(STACK_BUILD)/2_place.log)
 	@$(STAGE_FIGURES) $(STACK_BUILD)/place_timing.rpt
 
 $(STACK_STAMPS)/clock.sha: $(STACK_BUILD)/2_place.odb $(STACK_LATE) flow/lib/stack_clock.tcl \
-                           flow/lib/stack_spine.tcl flow/kakapo_stack/clock.tcl FORCE
+                           flow/lib/stack_spine.tcl flow/$(STACK)/clock.tcl FORCE
 	$(stack_stamp)
 
 $(STACK_BUILD)/3_clock.odb: $(STACK_STAMPS)/clock.sha
-	@echo "clock spine: kakapo_stack"
+	@echo "clock spine: $(STACK)"
 	@$(call stack_lay_out,flow/lib/stack_clock.tcl,$(STACK_BUILD)/3_clock.log)
 	@$(STAGE_FIGURES) $(STACK_BUILD)/clock_timing.rpt
 
@@ -775,7 +838,7 @@ $(STACK_STAMPS)/route.sha: $(STACK_BUILD)/3_clock.odb $(STACK_LATE) flow/lib/sta
 	$(stack_stamp)
 
 $(STACK_BUILD)/4_route.odb: $(STACK_STAMPS)/route.sha
-	@echo "route: kakapo_stack"
+	@echo "route: $(STACK)"
 	@$(call stack_lay_out,flow/lib/stack_route.tcl,$(STACK_BUILD)/4_route.log)
 	@$(STAGE_FIGURES) $(STACK_BUILD)/global_route_timing.rpt
 
@@ -783,7 +846,7 @@ $(STACK_STAMPS)/finish.sha: $(STACK_BUILD)/4_route.odb $(STACK_LATE) flow/lib/st
 	$(stack_stamp)
 
 $(STACK_BUILD)/final.odb: $(STACK_STAMPS)/finish.sha
-	@echo "fill and hand-off files: kakapo_stack"
+	@echo "fill and hand-off files: $(STACK)"
 	@$(call stack_lay_out,flow/lib/stack_finish.tcl,$(STACK_BUILD)/5_finish.log)
 	@$(STAGE_FIGURES) $(STACK_BUILD)/final_timing.rpt
 
@@ -793,10 +856,10 @@ STACK_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                   $(STACK_VIEWS)/kakapo.lef
 STACK_GDS_CELLS = $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-                  build/kakapo/final.gds
+                  $(BUILD)/final.gds
 
 $(STACK_BUILD)/final.gds: $(STACK_BUILD)/final.odb flow/lib/gds.py
-	@echo "GDS: kakapo_stack"
+	@echo "GDS: $(STACK)"
 	@klayout -zz -r flow/lib/gds.py -rd def=$(STACK_BUILD)/final.def -rd out=$@ -rd top=kakapo_stack \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STACK_GDS_LEFS)" -rd cells="$(STACK_GDS_CELLS)" \
 	    > $(STACK_BUILD)/gds.log 2>&1 || { tail -20 $(STACK_BUILD)/gds.log; exit 1; }
@@ -804,7 +867,7 @@ $(STACK_BUILD)/final.gds: $(STACK_BUILD)/final.odb flow/lib/gds.py
 
 # The assumed bumps stand on the M9 straps of the final DEF.
 stack-power-sources: $(STACK_BUILD)/final.odb flow/kakapo_stack/bumps.py
-	@python3 flow/kakapo_stack/bumps.py $(STACK_BUILD)/final.def signoff/kakapo_stack_power.toml
+	@python3 flow/kakapo_stack/bumps.py $(STACK_BUILD)/final.def signoff/$(STACK)_power.toml
 
 # The slowest stage from each group of stack ports to its copy pins, from
 # which the stack's port budgets are derived (Kakapo-LDPC specification,
@@ -820,9 +883,10 @@ STACK_EARLY_OUT ?= build/signoff_stack_early
 
 stack-early:
 	@mkdir -p $(STACK_VIEWS)
-	@for file in $(HANDOFF_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp views/$$file $(STACK_VIEWS)/$$file; done
-	@$(MAKE) --no-print-directory $(STACK_BUILD)/synth.v STACK_COPY="$(filter-out build/kakapo/final.gds,$(STACK_COPY))"
-	signoff run signoff/kakapo_stack.toml --early $(STACK_BUILD)/synth.v --out $(STACK_EARLY_OUT)
+	@for file in $(OWN_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp $(COMMITTED_VIEWS)/$$file $(STACK_VIEWS)/$$file; done
+	@for file in $(SHARED_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp views/$$file $(STACK_VIEWS)/$$file; done
+	@$(MAKE) --no-print-directory $(STACK_BUILD)/synth.v STACK_COPY="$(filter-out $(BUILD)/final.gds,$(STACK_COPY))"
+	signoff run signoff/$(STACK).toml --early $(STACK_BUILD)/synth.v --out $(STACK_EARLY_OUT)
 
 stack-signoff: $(STACK_BUILD)/final.gds
-	signoff run signoff/kakapo_stack.toml --out build/signoff_stack $(SIGNOFF_FLAGS)
+	signoff run signoff/$(STACK).toml --out $(STACK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -11,6 +11,9 @@ set mode      $env(PATH_MODE)
 set out_file  $env(PATH_TABLE)
 source flow/$block/setup.tcl
 source flow/lib/corners.tcl
+# The stack of this block's copies: kakapo_stack, or kakapo_stack_1200 for
+# the speed grade 1200, whose copies keep the block's top name.
+regsub {^kakapo} $block kakapo_stack stack
 set_thread_count $env(FLOW_THREADS)
 
 set lef_dir $platform_dir/lef
@@ -26,10 +29,10 @@ if {$level eq "block"} {
     set copy_views {}
 } else {
     set design_dir $env(STACK_DIR)
-    set sdc_file   constraints/${block}_stack_$mode.sdc
+    set sdc_file   constraints/${stack}_$mode.sdc
     set name       [string tolower $corner]
-    set copy_views [list $build_dir/views/$block.lef $build_dir/views/${block}_$name.lib \
-                         $build_dir/views/${block}_${name}_arrival.tcl]
+    set copy_views [list $build_dir/views/$design_top.lef $build_dir/views/${design_top}_$name.lib \
+                         $build_dir/views/${design_top}_${name}_arrival.tcl]
 }
 foreach file [concat $copy_views $design_dir/final.odb $design_dir/final.spef $sdc_file] {
     if {![file readable $file]} { error "path kinds: $file is missing" }

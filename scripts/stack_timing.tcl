@@ -11,6 +11,9 @@ set nets_file $env(STACK_NETS)
 set out_file  $env(STACK_FIGURES)
 source flow/$block/setup.tcl
 source flow/lib/corners.tcl
+# The stack of this block's copies: kakapo_stack, or kakapo_stack_1200 for
+# the speed grade 1200, whose copies keep the block's top name.
+regsub {^kakapo} $block kakapo_stack stack
 set lib_dir $platform_dir/lib/NLDM
 set_thread_count $env(FLOW_THREADS)
 
@@ -35,10 +38,10 @@ foreach file [corner_libraries $corner] {
 if {$mode eq "flat"} {
     read_verilog $build_dir/final.v
 } else {
-    read_liberty $build_dir/views/${block}_[string tolower $corner].lib
+    read_liberty $build_dir/views/${design_top}_[string tolower $corner].lib
 }
 read_verilog $stack_dir/final.v
-link_design ${block}_stack
+link_design kakapo_stack
 
 # Each copy carries the block's own parasitics under its instance path.
 read_spef $stack_dir/final.spef
@@ -50,16 +53,18 @@ if {$mode eq "flat"} {
 
 set ::clock_tree_built 1
 set ::stack_corner $corner
-read_sdc constraints/${block}_stack_${sdc_mode}.sdc
+read_sdc constraints/${stack}_${sdc_mode}.sdc
 set_propagated_clock [all_clocks]
 
 # The crossings between the two clocks lie inside the copies, where the
-# block's own constraints bound them (1 ns, no hold check). The stack's
+# block's own constraints bound them (CROSSING_MAX_DELAY, in ps: 1 ns, or
+# 833 ps in the speed grade 1200; no hold check). The stack's
 # constraints leave them out, since its views hold no such path; the flat
 # netlists do, so both runs take the block's bounds.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set crossing_max_delay $env(CROSSING_MAX_DELAY)
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # ---------------------------------------------------------------- boundary nets

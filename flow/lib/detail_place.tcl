@@ -19,6 +19,20 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# ---------------------------------------------------------------- spares
+# A block whose settings ask for spare groups gets them once repair and
+# legalisation are done, so that every other cell keeps its place. Their
+# tie nets are kept from later repairs.
+if {[info exists place_spares] && $place_spares} {
+    source flow/lib/spares.tcl
+    source flow/$block/spares.tcl
+    set spares [place_spare_groups]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match "${spare_prefix}_g*_low" [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    puts "place: [llength $spares] spare cells placed"
+}
+
 # ---------------------------------------------------------------- reports
 estimate_parasitics -placement
 set timing_report [stage_path place_timing rpt]

@@ -1,0 +1,5 @@
+# ============================================================================
+# floorplan.tcl : kakapo_stack, speed grade 1200, as the 900 MHz grade's stack
+# ============================================================================
+
+source flow/kakapo_stack/floorplan.tcl
