@@ -27,6 +27,8 @@ PICTURE   := doc/layout_routed_1200.png
 STACK_SIGNOFF_OUT := build/signoff_stack_1200
 # Crossings and asynchronous inputs are bounded by one core period (ps).
 CROSSING_MAX_DELAY := 833
+RELEASE_DIR := build/release_1200
+HANDOFF_DIR := build/handoff_1200
 # The grade's views are compared with release 1.1's committed views.
 VIEWS_BASE := views
 # The grade's layout runs at a thread count of its own, pinned so that
@@ -295,7 +297,7 @@ HANDOFF_DIR   ?= build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff_sdc/kakapo_$(mode).sdc)
 
-$(BUILD)/handoff_sdc/kakapo_%.sdc: $(BUILD)/final.odb flow/lib/handoff_sdc.tcl constraints/kakapo_%.sdc
+$(BUILD)/handoff_sdc/kakapo_%.sdc: $(BUILD)/final.odb flow/lib/handoff_sdc.tcl constraints/$(BLOCK)_%.sdc
 	@echo "hand-off constraints, mode $*: $(BLOCK)"
 	@HANDOFF_MODE=$* $(call lay_out,flow/lib/handoff_sdc.tcl,$(BUILD)/handoff_sdc_$*.log)
 
@@ -516,10 +518,11 @@ check-idle-watch:
 .PHONY: check-four-state
 
 # Every test of the block's testbench, its two-copy chain bench and the
-# stack's testbench on the RTL in four states, so that a flop which no reset or write reaches stays unknown. The
-# benches fail on a control output that is unknown after its reset. Each run
-# gets the time that the sign-off gives its bench. FOUR_STATE_RTL_DIR can
-# name another RTL folder, and FOUR_STATE_BLOCK_RTL, FOUR_STATE_CHAIN_RTL and
+# stack's testbench on the RTL in four states, so that a flop which no reset
+# or write reaches stays unknown. The benches fail on a control output that
+# is unknown after its reset. Each run gets the core period and the time
+# that the sign-off gives its bench. FOUR_STATE_RTL_DIR can name another RTL
+# folder, and FOUR_STATE_BLOCK_RTL, FOUR_STATE_CHAIN_RTL and
 # FOUR_STATE_STACK_RTL other file lists.
 design_field = $(shell python3 -c 'import json, sys; from functools import reduce; \
                value = reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
@@ -573,7 +576,7 @@ four_state_runs = \
         log=$(FOUR_STATE_DIR)/$(1)_$$test.log; \
         start=$$(date +%s); \
         $(call simulate_within,$(FOUR_STATE_$(2)_SECONDS),$(FOUR_STATE_$(2)_TOP),$(FOUR_STATE_$(2)_RTL) \
-            $(FOUR_STATE_$(2)_BENCH),+test=$$test,$$log); \
+            $(FOUR_STATE_$(2)_BENCH),+test=$$test +period_ns=$(CORE_PERIOD),$$log); \
         ran=$$?; \
         $(call four_state_verdict,$$ran,$$log,$(1) test=$$test,$$(($$(date +%s) - start))) || status=1; \
     done
@@ -715,7 +718,8 @@ check-clock-slew:
 # One session for each level, corner and mode, one after another. Setup is
 # judged at SS and hold at FF. The tables of both modes are joined into one
 # file for each level and corner (build/path_kinds/block_ss.txt and so on).
-PATH_KINDS_DIR    ?= build/release/path_kinds
+RELEASE_DIR       ?= build/release
+PATH_KINDS_DIR    ?= $(RELEASE_DIR)/path_kinds
 PATH_KINDS_LEVELS := block stack
 PATH_KINDS_CHECKS := SS:setup FF:hold
 PATH_KINDS_MODES  := func shift
@@ -756,12 +760,12 @@ COMPARE_VIEWS_NEEDS := $(if $(filter full,$(LAYOUT)),,base-views)
 
 # The same kinds on release 1.0's base layout, to show what the ECO moved.
 path-kinds-base:
-	@$(MAKE) --no-print-directory path-kinds-block LAYOUT=base BUILD=$(BASE_BUILD) PATH_KINDS_DIR=build/release/path_kinds_base
+	@$(MAKE) --no-print-directory path-kinds-block LAYOUT=base BUILD=$(BASE_BUILD) PATH_KINDS_DIR=$(RELEASE_DIR)/path_kinds_base
 
 compare-views: $(COMPARE_VIEWS_NEEDS) $(BUILD)/views/kakapo_ff.lib
-	@mkdir -p build/release
-	@python3 scripts/compare_views.py $(VIEWS_BASE) $(VIEWS_DIR) > build/release/compare_views.txt; \
-	status=$$?; cat build/release/compare_views.txt; [ $$status -le 1 ]
+	@mkdir -p $(RELEASE_DIR)
+	@python3 scripts/compare_views.py $(VIEWS_BASE) $(VIEWS_DIR) > $(RELEASE_DIR)/compare_views.txt; \
+	status=$$?; cat $(RELEASE_DIR)/compare_views.txt; [ $$status -le 1 ]
 
 release-figures: compare-views path-kinds $(if $(filter full,$(LAYOUT)),,path-kinds-base)
 

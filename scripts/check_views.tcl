@@ -34,7 +34,7 @@ read_spef $build_dir/final.spef
 # was written from. Their port budgets are replaced by zero delays at the
 # clock ports' own edges, and the uncertainty is taken off, because a view
 # arc holds neither.
-set view_sdc $build_dir/views/${block}_[string tolower $corner]_model.sdc
+set view_sdc $build_dir/views/${design_top}_[string tolower $corner]_model.sdc
 set source [open $view_sdc r]
 set kept   [open $build_dir/checks/views_[string tolower $corner].sdc w]
 foreach line [split [read $source] \n] {

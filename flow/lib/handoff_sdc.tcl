@@ -31,7 +31,7 @@ read_spef $build_dir/final.spef
 # they are written as numbers from the clock pins, and the file reads
 # without the project's helper scripts.
 set ::clock_tree_built 1
-read_sdc constraints/${design_top}_$mode.sdc
+read_sdc constraints/${block}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 set path $out_dir/${design_top}_$mode.sdc
