@@ -90,13 +90,16 @@ set_false_path -to [get_ports scan_out*]
 
 # The same gate holds the scan_out pin of chains 0 to 14 at 0 in every copy
 # while scan_en is 0, so the hops from one copy to the next carry no data in
-# this mode. Their setup is false here; hold stays timed, and the shift
-# mode times the hops in full. The block's testbench checks the gate on the
-# block's RTL and netlist: scan_out[14:0] stays 0 while scan_en is 0 (its
-# port protocol check). Chain 15, on clk_ring, keeps its setup check.
+# this mode. Their setup is checked one period later, and hold stays at its
+# own edge; the shift mode times the hops in full. The block's testbench
+# checks the gate on the block's RTL and netlist: scan_out[14:0] stays 0
+# while scan_en is 0 (its port protocol check). Chain 15, on clk_ring,
+# keeps its single-cycle check.
 for {set copy 0} {$copy < 7} {incr copy} {
     for {set chain 0} {$chain < 15} {incr chain} {
-        set_false_path -setup -through [get_pins "u_dec$copy/scan_out\[$chain\]"]
+        set hop [get_pins "u_dec$copy/scan_out\[$chain\]"]
+        set_multicycle_path 2 -setup -through $hop
+        set_multicycle_path 1 -hold  -through $hop
     }
 }
 

@@ -57,6 +57,14 @@ step base_eco make build/kakapo/final.odb
 # the stack's constraints on its synthesized netlist, from the committed views
 step signoff_stack_early make stack-early STACK_EARLY_OUT=build/ci/signoff_stack_early
 
+# the speed grade 1200: synthesis through scan stitching at 833 ps, its
+# constraints and taps on the stitched placement, and its stack's
+# constraints on the stack's netlist from the grade's committed views
+step grade_flow make GRADE=1200 place-ci
+step grade_signoff_early signoff run signoff/kakapo_1200.toml --early build/kakapo_1200/3_scan_chains.def \
+    --out build/ci/signoff_1200_early
+step grade_stack_early make GRADE=1200 stack-early STACK_EARLY_OUT=build/ci/signoff_stack_1200_early
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"
