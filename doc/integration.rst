@@ -818,3 +818,132 @@ SRAM models                            the SRAMs have a typical timing view only
                                        every corner, and an assumed power, so every figure on an SRAM
                                        path, the power and the IR figures are estimates (section 8)
 ====================================== ==================================================================
+
+12. Speed grade 1200
+====================
+
+12.1 Grade
+----------
+
+The speed grade 1200 runs ``clk_core`` at 1,200 MHz (833 ps), a quarter of
+a 4,800 MT/s NAND interface, and takes the slot of release 1.1 in the same
+column of eight (Kakapo-LDPC specification, section 14). Its abstract and
+pin order are release 1.1's byte for byte, so the stack's floorplan, pins,
+supply straps and power grid of sections 2 and 7 serve either grade. Its
+RTL is release 1.1's, so ports, ring, resets, scan and throughput in cycles
+are unchanged. Its layout, netlist, parasitics, timing views and clock
+arrivals are its own, because it is laid out in full at 833 ps.
+
+The core port budgets keep the 900 MHz grade's share of the period, and
+the crossings and reset inputs are bounded by one core period. The SRAM
+power taken for IR scales with the clock, and dynamic power rises by about
+a third (95.05 mW against 72.42 mW at TT on the testbench's workload, R24
+against R22). The block's IR drop reads 0.94% against its 1% share (R24).
+The block budgets that differ from section 3.1 are listed below,
+with the external delay of each grade and the internal time that the 1200
+grade leaves.
+Ring, chain 15 and ``shift`` budgets are unchanged.
+
+=================================== ====== ======== ======== ==============================================
+Ports                               Mode   900 MHz  1200     Internal, 1200 grade
+=================================== ====== ======== ======== ==============================================
+``ch_data``, ``ch_valid`` in        func   500 ps   375 ps   423 ps, pin to first flop
+``ch_ready`` out                    func   500 ps   375 ps   423 ps, flop to pin
+``dec_ready`` in                    func   555 ps   416 ps   382 ps, pin to first flop
+``dec_data``, ``dec_last``,         func   555 ps   416 ps   382 ps, flop to pin
+``dec_valid`` out
+``scan_in[0:14]`` in                func   500 ps   375 ps   423 ps, pin to first flop
+``scan_out[0:14]`` out              func   250 ps   187 ps   195 ps from the falling edge (416 ps) to pin
+reset pins and crossings            func   1.0 ns   833 ps   bound on delay, hold not checked
+=================================== ====== ======== ======== ==============================================
+
+12.2 Files
+----------
+
+Integration takes the files below for each grade. The abstract and the pin
+order are one pair for both grades, and the grade's sign-off holds its
+built ones equal to the committed pair byte for byte in its rebuilt rows.
+
+======================== ======================================= ===================================================
+Content                  900 MHz grade                           1200 grade
+======================== ======================================= ===================================================
+abstract                 ``views/kakapo.lef``                    ``views/kakapo.lef``, the same file
+pin order                ``views/kakapo_pins.csv``               ``views/kakapo_pins.csv``, the same file
+timing views             ``views/kakapo_{ss,tt,ff}.lib``         ``views/kakapo_1200/kakapo_{ss,tt,ff}.lib``
+mean clock arrivals      ``views/kakapo_{ss,tt,ff}_arrival.tcl`` ``views/kakapo_1200/kakapo_{ss,tt,ff}_arrival.tcl``
+constraints of the views ``views/kakapo.sdc``                    ``views/kakapo_1200/kakapo.sdc``
+GDS, netlist, parasitics ``make handoff``                        ``make GRADE=1200 handoff``
+constraints of each mode ``make handoff``                        ``make GRADE=1200 handoff``
+======================== ======================================= ===================================================
+
+Both grades' Liberty views keep the library names (``kakapo_ss``,
+``kakapo_tt``, ``kakapo_ff``) and the cell name ``kakapo``, so the stack's
+instances need no change, and a timing session reads the views of one grade
+only. ``make GRADE=1200 handoff`` writes the grade's set into
+``build/handoff_1200/``, beside the 900 MHz grade's ``build/handoff/``. The
+grade's hand-off constraints are written from its own constraints of each
+mode, so ``func`` carries ``clk_core`` at 833 ps. The files bear the same
+names in both grades, so a chip should check that period before it times
+the stack.
+
+12.3 Clock arrival
+------------------
+
+The mean clock arrivals of the grade's first layout, as its committed
+arrival files hold them, are listed below beside those of section 3.2.
+
+============ ============= ======== ======== ========
+Clock        Grade         SS (ps)  TT (ps)  FF (ps)
+============ ============= ======== ======== ========
+``clk_core`` 900 MHz       196.4    152.7    129.7
+``clk_core`` 1200          203.8    158.0    133.8
+``clk_ring`` 900 MHz       164.2    129.3    110.9
+``clk_ring`` 1200          166.5    130.5    111.0
+============ ============= ======== ======== ========
+
+They are measured as in section 3.2, behind the clock pin and without the
+constraints' driving cell. The grade's trees are built anew, so its core
+arrival lies up to 7.4 ps later than the 900 MHz grade's. The chip
+balances its clock to the eight copies' clock pins as in section 3.3 and
+counts the grade's mean arrival behind each pin. The insertion and skew
+limits of section 3.3 apply unchanged.
+
+12.4 Stack budgets
+------------------
+
+The grade's stack budgets are its block budgets less the port stage
+reserves of section 3.4 (80 ps on inputs, 50 ps on outputs), given from the
+copy's clock pin plus the grade's mean arrival of the session's corner
+(``constraints/kakapo_stack_1200_copies.tcl`` reads the grade's arrival
+files). They are listed below, where *mean* is the arrival of section 12.3
+for the port's clock.
+
+================================== ========================================== ==============================
+Port                               Setup side, from the copy's clock pin      Hold side, from the copy's pin
+================================== ========================================== ==============================
+``chK_data``, ``chK_valid`` in     295 ps + *mean*                            *mean* + 40 ps
+``chK_ready`` out                  325 ps - *mean*                            40 ps - *mean*
+``decK_ready`` in                  336 ps + *mean*                            *mean* + 40 ps
+``decK_data``, ``decK_last``,      366 ps - *mean*                            40 ps - *mean*
+``decK_valid`` out
+``ring_in_*``, ``scan_in[15]``     3.92 ns from *mean* at ``u_dec0``          as above
+``ring_out_*``, ``scan_out[15]``   3.95 ns from *mean* at ``u_dec7``          as above
+``scan_in[0:14]`` in ``func``      295 ps from *mean* at ``u_dec0``           as above
+``scan_out[0:14]`` in ``func``     137 ps, with the paths to the port false   false as well
+every port in ``shift``            4.0 ns, the shared inputs from ``u_dec0``  as above
+================================== ========================================== ==============================
+
+At SS, for example, ``chK_data`` is given 498.8 ps of input delay from
+``u_decK``'s clock pin for setup and 243.8 ps for hold, with the arrival of
+the grade's first layout.
+
+In ``func`` the grade's stack also checks the setup of the hops between
+copies on chains 0 to 14 one period later, through the ``scan_out[0:14]``
+pins of ``u_dec0`` to ``u_dec6``, with hold at its own edge. The hops are
+launched at the falling edge by a lockup latch, and at 833 ps the worst of
+them missed by 5.7 ps on a single-cycle check (R24), while the gate at the
+end of each chain holds ``scan_out`` at 0 as long as ``scan_en`` is 0
+(Kakapo-LDPC specification, section 14.5). ``shift`` times the hops in
+full. A chip that times the grade's stack with its own constraints needs
+the same multicycle path in ``func``, because the copies' views keep the
+scan arcs of both modes.

@@ -976,3 +976,134 @@ one of which first forms a codeword in iteration 5. It prints
 status beat accepted. The other runs cover diversity rounds and snapshot
 restarts, the ring and map loads, back-pressure, each reset alone and both
 together, two chained copies, and idle.
+
+14. Speed grade 1200
+====================
+
+14.1 Purpose
+------------
+
+The speed grade 1200 serves a controller whose next NAND interface runs at
+4,800 MT/s. The core clock stays a quarter of the bus rate, so ``clk_core``
+runs at 1,200 MHz (833 ps). The controller keeps the same column of eight
+copies, and the grade takes the slot of release 1.1 unchanged, with the same
+outline (146.88 x 293.76 um), abstract (pins, M7 supply straps and
+obstructions), pin order, SRAMs and throughput in cycles. It is built with
+``make GRADE=1200`` and the targets of the 900 MHz grade, which stays the
+default. Whatever this section does not name is as in the 900 MHz grade.
+
+14.2 Clock and budgets
+----------------------
+
+The figures that differ are listed below against the 900 MHz grade. Every
+core port keeps its share of the period, 45% on the channel and 50% on the
+decoded output, and the internal time is the period less the external delay
+and the 35 ps setup uncertainty.
+
+=============================================== ============== ==================
+Item                                            900 MHz grade  1200 grade
+=============================================== ============== ==================
+``clk_core`` period in ``func``                 1.111 ns       833 ps
+``ch_data``, ``ch_valid`` in, ``ch_ready`` out  500 ps         375 ps
+internal time, channel ports                    576 ps         423 ps
+``dec_*`` out, ``dec_ready`` in                 555 ps         416 ps
+internal time, decoded ports                    521 ps         382 ps
+``scan_in[0:14]`` in ``func``                   500 ps         375 ps
+``scan_out[0:14]`` out ``func``                 250 ps         187 ps
+crossings and asynchronous inputs               1.0 ns         833 ps
+core stage after setup uncertainty              1,076 ps       798 ps
+SRAM power taken, 64x256, 256x128 and 256x64    3, 3 and 2 mW  4.0, 4.0 and
+                                                               2.67 mW
+SRAM power taken, nine macros                   23 mW          30.7 mW
+=============================================== ============== ==================
+
+The core scan outputs leave a lockup latch that opens at the falling edge,
+so their budget stays under half the period, at the 900 MHz grade's share
+of 22.5%. The crossings and the reset inputs are bounded by one core
+period. The SRAM power figures are scaled with the clock and stay
+estimates (section 9.3). Dynamic power rises by about a third with the
+clock, and the grade's power, IR and slack figures are to be stated with
+its run record.
+
+The planning estimate of section 10.3 (about 880 ps for the worst gather
+stage) was made for the 900 MHz grade's synthesis and does not fit in
+798 ps. The grade is synthesized and laid out against 833 ps, and its core
+margin is the one that its sign-off timing reports.
+
+The minimum reset lengths of section 7.4 stand. With the core period and
+the crossing bound at 833 ps, the core reset needs 4 ring periods, 4 core
+cycles and 2 x 833 ps, which is 45.0 ns, under the stated 50 ns.
+
+14.3 What stays the same
+------------------------
+
+The grade keeps the items below from the 900 MHz grade.
+
+* At most 6 cycles from a sum read to its check-node update, with the
+  running-minimum update in one cycle (section 5.2).
+* At most 960 cycles an iteration and 5,199 cycles for a word that converges
+  in five iterations (section 11). The RTL is the same, so the testbench's
+  878 and 4,675 cycles (R22) hold for the grade.
+* Setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, and clock
+  uncertainties of 35 ps (core setup), 300 ps (ring setup) and 8 ps (hold).
+* ``clk_ring`` and scan shift at 100 MHz, every port registered, full scan
+  and clock gating.
+* Core clock insertion at most 350 ps and skew at most 80 ps (section 10.4).
+* SLVT at most 32% of cells, and idle standard-cell power at most 15% of
+  full load.
+* IR-drop shares of 1% in the block and 2% in the stack, signals on M1 to
+  M6 and the block grid up to M7.
+* At most 100,000 cells.
+
+14.4 RTL and layout
+-------------------
+
+The grade's RTL is release 1.1's, unchanged, and its design file lists the
+same sources. An RTL change made for the grade alone must go into a file of
+the grade, so that the elaborated RTL of the 900 MHz grade stays the one
+that its frozen layout is proven against.
+
+The grade is laid out in full by the flow from its own synthesis, not by
+the ECO that made release 1.1. Its settings in ``flow/kakapo_1200/`` take
+the 900 MHz grade's floorplan, SRAM places, power grid, clock tree and
+routing settings, and name the grade's constraints. The spare groups of
+release 1.1 (15 groups of 13 cells, section 9.4) are placed by the flow at
+the end of detailed placement, so that every point of the standard-cell
+area lies within about 40 um of a group. The grade has no earlier layout,
+so its sign-off has no frozen check. It holds the grade's abstract and pin
+order equal byte for byte to release 1.1's instead.
+
+The M7 straps are the abstract's supply pins, on which the stack's M8
+straps land, so they stay release 1.1's. Any change to the grid for the
+grade's higher power is made below M7 (Kakapo-LDPC design review, section
+1, G-3).
+
+14.5 Stack
+----------
+
+The grade's stack is the same column of eight, built from the grade's
+views. Its port budgets are the grade's block budgets less the port stage
+of section 12 (80 ps on inputs, 50 ps on outputs), which gives 295 ps for
+``chK_data`` and ``chK_valid``, 325 ps for ``chK_ready``, 336 ps for
+``decK_ready`` and 366 ps for the decoded outputs. In ``func`` the core scan
+inputs get 295 ps and the core scan outputs 137 ps. The ring ports, chain
+15 and every port in ``shift`` keep the budgets of section 12.
+
+In ``func`` the copy-to-copy hops of chains 0 to 14 are checked for setup
+one period later than the other paths, through the ``scan_out[0:14]`` pins
+of ``u_dec0`` to ``u_dec6``, and their hold check stays at its own edge.
+The AND gate at the end of each chain holds ``scan_out`` at 0 while
+``scan_en`` is 0, so these hops carry no data in that mode. The block's
+testbench asserts in its port protocol check that ``scan_out[14:0]`` is 0
+while ``scan_en`` is 0, on the RTL and on the netlist, and that assertion
+stands behind the multicycle path. ``shift`` times the hops in full.
+
+The exception is needed because the hops are launched by the lockup latch
+at the falling edge. At 1.111 ns the worst hop (``u_dec3/scan_out[7]`` to
+``u_dec4/scan_in[7]``) kept +117 ps of setup (R22). At 833 ps half a period
+is 139 ps shorter, and on the grade's first stack the worst hop
+(``u_dec3/scan_out[13]`` to ``u_dec4/scan_in[13]``) missed by 5.7 ps without
+the exception (R24). Case analysis on ``scan_en`` cannot remove it, because
+it does not reach through the copies' timing views, which keep the arcs of
+both modes (section 12). A false path would leave ``clk_core`` with no timed
+path inside the stack, which the sign-off counts as a blanket exception.
