@@ -3,19 +3,19 @@ kakapo,bench_idle_end_ns,10289
 kakapo,bench_idle_start_ns,8289
 kakapo,bench_iteration_cycles,878
 kakapo,bench_word5_cycles,4675
-kakapo,cell_area_um2,11026.8
+kakapo,cell_area_um2,11061.9
 kakapo,core_area_um2,42200.4
 kakapo,die_area_um2,43147.5
 kakapo,excepted_endpoints,1248
 kakapo,exceptions,14
-kakapo,hold_slack_ns,0.013016
+kakapo,hold_slack_ns,0.013023
 kakapo,max_delays_ns,1
 kakapo,period_ns,1.111
-kakapo,power_mw,72.4093
-kakapo,setup_slack_ns,0.199153
-kakapo,synth_cells,63090
+kakapo,power_mw,72.4185
+kakapo,setup_slack_ns,0.197111
+kakapo,synth_cells,63356
 kakapo,timed_endpoints,54236
-kakapo,wire_length_um,769106
+kakapo,wire_length_um,773393
 kakapo_1200,bench_idle_end_ns,9692
 kakapo_1200,bench_idle_start_ns,7692
 kakapo_1200,bench_iteration_cycles,878
@@ -42,7 +42,7 @@ kakapo_stack,exceptions,7
 kakapo_stack,hold_slack_ns,0.028535
 kakapo_stack,max_delays_ns,1
 kakapo_stack,period_ns,1.111
-kakapo_stack,power_mw,579.674
+kakapo_stack,power_mw,579.749
 kakapo_stack,setup_slack_ns,0.100936
 kakapo_stack,synth_cells,0
 kakapo_stack,timed_endpoints,3618
