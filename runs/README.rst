@@ -28,6 +28,8 @@ R19  idle watch, mutant probes    20f16ba (tree)  n/a       n/a       n/a       
 R20  make signoff, uninterrupted  cd7d510         +199.2    0         +13.0      n/a       0    11,027      ``r20_clean_signoff.rst``
 R21  release 1.1 ECO and checks   4f47b41 (tree)  +197.1    0         +13.0      n/a       0    11,062      ``r21_release_1_1_eco.rst``
 R22  release 1.1, release bars    2d776bb         +197.1    0         +13.0      n/a       0    11,062      ``r22_release_1_1.rst``
+R23  release 1.1 on record        d25c81e         +197.1    0         +13.0      n/a       0    11,062      ``r23_release_1_1_record.rst``
+R24  speed grade 1200 at 833 ps   d7b1a11 (tree)  +46.9     0         +13.1      20        0    11,173      ``r24_grade_1200.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
