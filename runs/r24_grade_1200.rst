@@ -135,39 +135,51 @@ machine's whole 48 GB, and the kernel ended the stack's sign-off process
 and ``drc`` were still running. It was started again at 13:16, alone
 beside R23's own checks, with ``-j 12``.
 
-The stack's sign-off run again from 13:16 (``--record -j 12``) had, by the
-time this record was written, passed 28 checks and failed ``ir`` alone::
+The stack's sign-off ran again from 13:16 to 14:49 (``--record -j 12``) and
+ended with two failed checks and 26 passed, the grade's stack rows of
+``runs/signoff.csv`` written::
 
    FAIL  ir           0 of 2 items passed, 1261 s
          fail drop/VDD: 8.6153 % (at most 2), 60.3 mV at u_dec5 (84.672, 1617.84)
          fail drop/VSS: 7.274 % (at most 2), 50.9 mV at u_dec7 (83.648, 2205.36)
-   PASS  lvs          7 of 7 items passed, 1518 s
-   PASS  mutants      2 of 2 items passed, 1877 s
+   PASS  drc          3 of 3 items passed, 5606 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail kakapo: build/signoff_kakapo_1200/report.json says FAIL
+   SIGNOFF FAIL kakapo_stack_1200 (not signed off): 26 passed; failed: ir, levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-Its ``drc`` was still running (it took 9,117 s in R23's stack on a shared
-machine). The ``ir`` row is open with a 'tool:' reason, added to
-``signoff/pending`` (commit eb4a83e) while the run went on: the grade's
-voltage file lists one terminal a copy, at the copy's centre, as the 900
-MHz stack's does::
+``levels`` read the block's report from ``build/signoff_kakapo_1200``, which
+held the block's first run (FAIL on rebuilt and record, above); the
+block's record run had written its PASS to another folder. With that
+report in the folder that the configuration names, as ``make GRADE=1200
+signoff`` writes it, ``levels`` passed alone (``--only levels``)::
+
+   PASS  levels       1 of 1 items passed, 10 s
+
+The ``ir`` row stands in ``signoff/pending`` with a 'tool:' reason (commit
+eb4a83e), written while the run went on, so the run still counted it as
+failed. The grade's voltage file lists one terminal a copy, at the copy's
+centre, as the 900 MHz stack's does::
 
    u_dec5,VDD,M1,84.6720,1617.8400,0.639693
    u_dec7,VSS,M1,83.6480,2205.3600,0.050918
 
 ``check-stack-ir``, which spreads each copy's power over its M7 pins,
-stands in at 1.372% and 1.321%.
+stands in at 1.372% and 1.321%. No whole run of the stack has been made
+since the row and the block's report stood in place, so the grade's stack
+has no SIGNOFF OPEN verdict on record.
 
 =================================== ================== ==================
 Figure                              kakapo_1200        kakapo_stack_1200
 =================================== ================== ==================
 setup slack, worst mode and corner  +46.9 ps           +80.0 ps
 hold slack, worst mode and corner   +13.1 ps           +24.7 ps
-power (TT, own workload)            95.05 mW           8 x 95.05 mW
+power (TT, own workload)            95.05 mW           760.9 mW
 mutants, all / control              90.0% / 95.0%      86.7% / 95.0%
 coverage, lines / branches          100.0% / 100.0%    98.5% / 96.8%
 IR drop, VDD                        0.94%              8.62% (open)
 cells, placed                       75,652             1,716 own
 synthesized cells                   63,424             n/a
-drc                                 0 violations       not finished
+drc                                 0 violations       0 violations
 =================================== ================== ==================
 
 The block's power rose from 72.42 mW (R22) to 95.05 mW, by 31%, of which

@@ -47,3 +47,18 @@ kakapo_stack,setup_slack_ns,0.100936
 kakapo_stack,synth_cells,0
 kakapo_stack,timed_endpoints,3618
 kakapo_stack,wire_length_um,37493.9
+kakapo_stack_1200,bench_word5_cycles,4675
+kakapo_stack_1200,cell_area_um2,213.276
+kakapo_stack_1200,core_area_um2,394635
+kakapo_stack_1200,die_area_um2,394635
+kakapo_stack_1200,excepted_endpoints,258
+kakapo_stack_1200,exceptions,9
+kakapo_stack_1200,hold_slack_ns,0.024681
+kakapo_stack_1200,max_delays_ns,0.833
+kakapo_stack_1200,multicycles,3
+kakapo_stack_1200,period_ns,0.833
+kakapo_stack_1200,power_mw,760.903
+kakapo_stack_1200,setup_slack_ns,0.07997
+kakapo_stack_1200,synth_cells,0
+kakapo_stack_1200,timed_endpoints,3618
+kakapo_stack_1200,wire_length_um,37490
