@@ -25,7 +25,7 @@ The stage figures of the flow, setup at SS and hold at FF, are below.
 ===================== ========= ========= ======== ==========================
 Stage                 Setup     Hold      Cells    Note
 ===================== ========= ========= ======== ==========================
-synthesis             n/a       n/a       63,424   gatesyn estimate met
+synthesis             n/a       n/a       63,424   estimate met
 detailed placement    +73.1     n/a       71,967   ideal clocks, spares placed
 clock tree            +46.3     +15.0     73,568   clk_core 251.7 ps, SS
 global route          +38.6     +12.8     75,040   overflow 20 tracks, 0 short
