@@ -164,9 +164,17 @@ centre, as the 900 MHz stack's does::
    u_dec7,VSS,M1,83.6480,2205.3600,0.050918
 
 ``check-stack-ir``, which spreads each copy's power over its M7 pins,
-stands in at 1.372% and 1.321%. No whole run of the stack has been made
-since the row and the block's report stood in place, so the grade's stack
-has no SIGNOFF OPEN verdict on record.
+stands in at 1.372% and 1.321%. Run alone with the row in place
+(``--only ir``), the check read the same figures and was open::
+
+   SIGNOFF PARTIAL kakapo_stack_1200 (not signed off): 0 passed; open: ir
+
+No whole run of the stack has been made since the row and the block's
+report stood in place, so the grade's stack has no SIGNOFF OPEN verdict on
+record.
+
+CI (``.ci/run``, 12 steps with the grade's three) passed on clean clones of
+d7b1a11 and 5618dcc.
 
 =================================== ================== ==================
 Figure                              kakapo_1200        kakapo_stack_1200
