@@ -42,10 +42,10 @@ are rows G-1 to G-4.
    "SR-2", "high", "After a ring reset in mid-packet, copy 0 waited for an idle cycle, but its cleared ``ring_out_valid`` gave copy 1 an idle cycle, and copy 1 took the next forwarded payload byte as a header.", "Until its parser has seen an idle input cycle, each node discards incoming bytes and holds ``ring_out_valid`` low.", "``test=chain`` (two chained copies, ring reset in mid-packet). ``test=reset_ring``."
    "SR-3", "medium", "The largest round count was stated as 16 and as 64 map words, and a table without a last-round flag could wrap or read unwritten rows.", "At most 16 rounds. Round 15 is last whatever its flag. Rows up to the first flagged one (or row 15) are loaded before enabling.", "``test=diversity`` with a 16-round table that has no last flag."
    "SR-4", "medium", "A core reset could clear the register read-data register while the ring node was capturing it as a good read.", "The read-data register is not reset and is loaded only when a read is served.", "``test=reset_core`` with the reset in each cycle of a register read."
-   "G-1", "medium", "Moving SRAM columns to shorten core paths at 833 ps would take the channel SRAM away from the forward shifter in the east column, which it feeds beside the sums, and lengthen the sum path.", "The channel SRAM stays east, beside the forward shifter, and every SRAM keeps the place that it has in the 900 MHz grade.", "The grade's placement, which takes the 900 MHz grade's SRAM places, and its sign-off timing."
-   "G-2", "medium", "A register after an SRAM inside the layer loop would break the 6-cycle latency from a sum read to its check-node update, which the gather pipeline uses in full, and take the worst iteration past 960 cycles. Outside the loop (unload into ``u_dec_out``, commit, restarts) a stage costs one cycle a pass against the word's margin.", "No stage is added. The grade keeps the RTL of release 1.1.", "``test=workload``, ``FIGURE iteration_cycles`` and ``FIGURE word5_cycles`` (878 and 4,675 cycles with the same RTL in R22)."
-   "G-3", "medium", "The block's M7 straps are the abstract's supply pins, on which the stack's M8 straps land. Changing them for the grade's higher power would change the abstract, and the grade would no longer fit release 1.1's slot.", "The M7 straps stay release 1.1's. Grid work for the grade's power is done below M7 only.", "The rebuilt rows of the grade's sign-off (abstract equal byte for byte) and its IR check."
-   "G-4", "medium", "In ``func`` the scan hops between copies are launched by a lockup latch at the falling edge. The worst (``u_dec3/scan_out[7]`` to ``u_dec4/scan_in[7]``) kept +117 ps at 1.111 ns (R22), and half a period at 833 ps is 139 ps shorter, so it would come out near -22 ps. Case analysis on ``scan_en`` does not reach through the copies' views, which keep the arcs of both modes.", "In the grade's stack, setup is checked one period later in ``func`` through ``scan_out[0:14]`` of copies 0 to 6, with hold at its own edge, because the gate at the end of each chain holds ``scan_out`` at 0 while ``scan_en`` is 0. ``shift`` times the hops in full.", "The block testbench's port protocol assertion (``scan_out[14:0]`` is 0 while ``scan_en`` is 0) on RTL and netlist. The stack's timing in ``shift``."
+   "G-1", "medium", "Moving SRAM columns to shorten core paths at 833 ps would take the channel SRAM away from the forward shifter in the east column, which it feeds beside the sums, and lengthen the sum path.", "The channel SRAM stays east, beside the forward shifter, and every SRAM keeps the place that it has in the 900 MHz grade.", "The grade's placement, which takes the 900 MHz grade's SRAM places, and its sign-off timing (R24, R26)."
+   "G-2", "medium", "A register after an SRAM inside the layer loop would break the 6-cycle latency from a sum read to its check-node update, which the gather pipeline uses in full, and take the worst iteration past 960 cycles. Outside the loop (unload into ``u_dec_out``, commit, restarts) a stage costs one cycle a pass against the word's margin.", "No stage is added. The grade keeps the RTL of release 1.1.", "``test=workload``, ``FIGURE iteration_cycles`` and ``FIGURE word5_cycles`` (878 and 4,675 cycles with the same RTL in R22, and at 0.833 ns in R24 and R26)."
+   "G-3", "medium", "The block's M7 straps are the abstract's supply pins, on which the stack's M8 straps land. Changing them for the grade's higher power would change the abstract, and the grade would no longer fit release 1.1's slot.", "The M7 straps stay release 1.1's. Grid work for the grade's power belongs below M7 only; none was done, and release 1.2 keeps release 1.1's grid below M7 too.", "The rebuilt rows of the grade's sign-off (abstract equal byte for byte, R24 and R26) and its IR check (0.94% against 1%, R24 and R26)."
+   "G-4", "medium", "In ``func`` the scan hops between copies are launched by a lockup latch at the falling edge. The worst (``u_dec3/scan_out[7]`` to ``u_dec4/scan_in[7]``) kept +117 ps at 1.111 ns (R22), and half a period at 833 ps is 139 ps shorter, so it would come out near -22 ps. Case analysis on ``scan_en`` does not reach through the copies' views, which keep the arcs of both modes.", "In the grade's stack, setup is checked one period later in ``func`` through ``scan_out[0:14]`` of copies 0 to 6, with hold at its own edge, because the gate at the end of each chain holds ``scan_out`` at 0 while ``scan_en`` is 0. ``shift`` times the hops in full.", "The block testbench's port protocol assertion (``scan_out[14:0]`` is 0 while ``scan_en`` is 0) on RTL and netlist. The stack's timing in ``shift`` (R24, R26)."
 
 2. Cases that held
 ==================

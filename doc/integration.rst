@@ -25,6 +25,11 @@ north. Their ring and scan chains pass from each copy to the next by
 abutment. Ports, packets and registers are given in the Kakapo-LDPC
 interface, and function and layout in the Kakapo-LDPC specification.
 
+Release 1.2 is commit 50eb824. It holds the 900 MHz grade, unchanged from
+release 1.1, and the speed grade 1200 (section 12). One ``make signoff`` of
+each grade from a clean checkout (runs R25 and R26) judged both levels with
+the release bars: each block passed, and each stack failed on ``ir`` alone.
+
 Release 1.1 is commit 2d776bb, release 1.0's layout with the decoded
 output's fix made as an ECO and 15 groups of spare cells (section 10). Its
 ``make signoff`` from a clean checkout (run R22) judged both levels with the
