@@ -11,8 +11,8 @@ A fresh clone of commit 50eb824, with ``build`` linked to an empty folder,
 ran ``make GRADE=1200 signoff SIGNOFF_FLAGS="--release -j 12"`` on signoff
 1.6d, from 16:27 to 19:23 (176 minutes; 42.8 GB at the peak on the
 machine at 17:35), beside the 900 MHz grade's release
-run R25 until 18:19 and a whole normal sign-off of the grade's stack from
-18:28. It
+run R25 until 18:19 and the whole normal sign-off of the grade's stack
+(R27) from 18:28. It
 synthesized the block at 833 ps, laid it out in full with the spare groups
 placed by the flow, signed it off, built the stack from the block's views,
 signed it off, ran the own checks and wrote the release figures. No step
