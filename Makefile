@@ -480,6 +480,15 @@ check-idle-power: $(CELL_MODELS)
 	python3 scripts/idle_power.py --logs $(CHECKS_DIR)/power_idle.log $(CHECKS_DIR)/power_workload.log \
 	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt
 
+# Standard-cell power of the workload split by kind, unit and register
+# group, with each clock gate's duty, from the activity that
+# check-idle-power writes. A figure of the run record, not a check.
+.PHONY: power-split
+power-split:
+	@POWER_ACTIVITY=$(CHECKS_DIR)/power_workload.saif POWER_SPLIT=$(CHECKS_DIR)/power_split.txt \
+	    $(call layout_session,scripts/power_split.tcl,$(CHECKS_DIR)/power_split.log)
+	@cat $(CHECKS_DIR)/power_split.txt
+
 # SRAM and clock gate enables of every copy that holds no word, in the RTL.
 # The idle watch binds into the SRAM and clock gate models, which a sign-off
 # bench may not do, so the benches compile it only here. The block runs from
@@ -698,13 +707,23 @@ stack-scan-cut: $(CELL_MODELS)
 	    --chain $(STACK_SCAN_CUT_CHAIN) --mode $(STACK_SCAN_CUT_MODE) --out $(STACK_SCAN_CUT_DIR)/final.v
 	$(call stack_scan,$(STACK_SCAN_CUT_DIR)/final.v,$(STACK_SCAN_CUT_DIR))
 
-# Clock-path slew, judged only where the constraints set a limit for it.
+# Clock-path transition at every pin of both trees, one session for each
+# corner and mode, judged where the mode's constraints set a limit and
+# measured everywhere. CHECK_SDC names the constraints read, % standing for
+# the mode.
+CHECK_SDC        ?= constraints/$(BLOCK)_%.sdc
+CLOCK_SLEW_MODES := func shift
+
 check-clock-slew:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
-	    ( CHECK_CORNER=$$corner $(call layout_session,scripts/check_clock_slew.tcl,$(CHECKS_DIR)/clock_slew_$$corner.log) ) \
-	        || status=1; \
+	  for mode in $(CLOCK_SLEW_MODES); do \
+	    log=$(CHECKS_DIR)/clock_slew_$${corner}_$$mode.log; \
+	    ( CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(subst %,$$mode,$(CHECK_SDC)) \
+	      $(call layout_session,scripts/check_clock_slew.tcl,$$log) ) || status=1; \
+	    grep '^INFO ' $$log; \
+	  done; \
 	done; \
 	exit $$status
 
