@@ -6,6 +6,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clk_gate.sv",
+    "rtl/kakapo_1200/leaf_gate.sv",
     "rtl/hs_src.sv",
     "rtl/hs_dst.sv",
     "rtl/ring_node.sv",
@@ -15,16 +16,16 @@
     "rtl/ram_256x64.sv",
     "rtl/cyc_shift.sv",
     "rtl/vn_lane.sv",
-    "rtl/cn_unit.sv",
+    "rtl/kakapo_1200/cn_unit.sv",
     "rtl/map_bank.sv",
     "rtl/cn_store.sv",
-    "rtl/syndrome.sv",
+    "rtl/kakapo_1200/syndrome.sv",
     "rtl/layer_seq.sv",
     "rtl/round_seq.sv",
     "rtl/chan_in.sv",
     "rtl/dec_word.sv",
     "rtl/dec_out.sv",
-    "rtl/kakapo.sv"
+    "rtl/kakapo_1200/kakapo.sv"
   ],
   "inc": [],
   "clocks": [
@@ -58,6 +59,7 @@
       "sim/fakeram_256x64.sv",
       "sim/fakeram7_64x256.sv",
       "sim/ICGx1_ASAP7_75t_SL.sv",
+      "sim/ICGx4_ASAP7_75t_SL.sv",
       "sim/DLLx1_ASAP7_75t_SL.sv",
       "sim/AO22x1_ASAP7_75t_L.sv",
       "sim/INVx1_ASAP7_75t_L.sv",

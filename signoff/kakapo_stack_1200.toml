@@ -53,7 +53,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[extra_bench]]
 top      = "kakapo_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/ICGx4_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
             "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
@@ -62,7 +62,7 @@ plusargs = ["+test=diversity"]
 [[extra_bench]]
 top      = "kakapo_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/ICGx4_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
             "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
@@ -71,7 +71,7 @@ plusargs = ["+test=reset_core"]
 [[extra_bench]]
 top      = "kakapo_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/ICGx4_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
             "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
@@ -80,7 +80,7 @@ plusargs = ["+test=reset_ring"]
 [[extra_bench]]
 top      = "kakapo_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/ICGx4_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
             "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_tb.sv"]
@@ -89,7 +89,7 @@ plusargs = ["+test=reset_both"]
 [[extra_bench]]
 top      = "kakapo_chain_tb"
 files    = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv",
-            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
+            "sim/ICGx1_ASAP7_75t_SL.sv", "sim/ICGx4_ASAP7_75t_SL.sv", "sim/DLLx1_ASAP7_75t_SL.sv",
             "sim/AO22x1_ASAP7_75t_L.sv", "sim/INVx1_ASAP7_75t_L.sv",
             "tb/clock_reset.sv", "tb/ring_host.sv", "tb/chan_source.sv", "tb/dec_sink.sv",
             "tb/dec_checker.sv", "tb/port_protocol.sv", "tb/kakapo_chain_tb.sv"]
