@@ -2,7 +2,7 @@
 # ============================================================================
 # equivalence.sh : eqcheck of a placed stage against the RTL
 # ============================================================================
-# Arguments: the stage database, then the RTL files. FLOW_BLOCK, FLOW_BUILD,
+# Arguments: the stage database, then the RTL files. FLOW_BLOCK, FLOW_TOP, FLOW_BUILD,
 # FLOW_THREADS and PLATFORM_DIR come from tools.mk.
 
 set -u
@@ -29,7 +29,7 @@ for lib in asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib asap7sc7p5t_SEQ_LVT_SS_nldm_2
     reference_libs+=(--lib "$lib_dir/$lib")
 done
 
-gatesyn ref --top "$FLOW_BLOCK" --remove-port scan_out --threads "$FLOW_THREADS" "${reference_libs[@]}" \
+gatesyn ref --top "${FLOW_TOP:-$FLOW_BLOCK}" --remove-port scan_out --threads "$FLOW_THREADS" "${reference_libs[@]}" \
         --findings "$work_dir/inputs/findings.txt" -o "$work_dir/inputs/reference.v" "$@" \
         > "$work_dir/reference.log" 2>&1 \
     || { tail -20 "$work_dir/reference.log"; exit 1; }

@@ -30,5 +30,5 @@ draw = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
 
 # ---------------------------------------------------------------- equivalence
 # $(call equivalence_check,DB,RTL_FILES)
-equivalence_check = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) \
+equivalence_check = FLOW_BLOCK=$(BLOCK) FLOW_TOP=$(DESIGN_TOP) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) \
                     bash tools/equivalence.sh $(1) $(2)
