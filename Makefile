@@ -480,6 +480,17 @@ check-idle-power: $(CELL_MODELS)
 	python3 scripts/idle_power.py --logs $(CHECKS_DIR)/power_idle.log $(CHECKS_DIR)/power_workload.log \
 	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt
 
+# Setup, hold, insertion and skew of the built tree in both modes, before
+# routing; CHECK_STAGE names another stage's database.
+.PHONY: check-tree-modes
+check-tree-modes:
+	@status=0; \
+	for mode in func shift; do \
+	    ( CHECK_MODE=$$mode $(call layout_session,scripts/check_tree_modes.tcl,$(BUILD)/tree_modes_$$mode.log) ) \
+	        || status=1; \
+	done; \
+	exit $$status
+
 # Standard-cell power of the workload split by kind, unit and register
 # group, with each clock gate's duty, from the activity that
 # check-idle-power writes. A figure of the run record, not a check.

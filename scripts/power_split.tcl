@@ -50,9 +50,10 @@ set core_hz [expr {1e12 / [get_property [get_clocks clk_core] period]}]
 set corner  [sta::cmd_corner]
 
 # ---------------------------------------------------------------- units
-# Registers and clock gates belong to a unit by name. Logic belongs to the
-# unit of the first register group whose data cone reaches it, in the
-# order below, and otherwise to the SRAM inputs or the output ports.
+# Registers and clock gates belong to a unit by name, a root gate to the
+# unit that it clocks. Logic belongs to the unit of the first register
+# group whose data cone reaches it, in the order below, then to the SRAM
+# inputs, and otherwise to no unit (other).
 set units {
     lanes           {g_lane*.u_vn.*}
     check_node      {g_lane*.u_cn.*}
@@ -93,6 +94,11 @@ foreach cell [get_cells *] {
         dict set kind_of $name gate
         foreach {prefix unit} $gate_units {
             if {[string match $prefix.* $name]} { dict set unit_of $name $unit }
+        }
+        foreach {unit patterns} $units {
+            foreach pattern $patterns {
+                if {![dict exists $unit_of $name] && [string match $pattern $name]} { dict set unit_of $name $unit }
+            }
         }
         continue
     }
