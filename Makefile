@@ -31,6 +31,9 @@ RELEASE_DIR := build/release_1200
 HANDOFF_DIR := build/handoff_1200
 # The grade's views are compared with release 1.1's committed views.
 VIEWS_BASE := views
+# Standard-cell power on the workload, at TT (Kakapo-LDPC specification,
+# "Register-group clock gates").
+LOAD_POWER_LIMIT := 30.2
 # The grade's layout runs at a thread count of its own, pinned so that
 # every run of it repeats.
 THREADS   := 8
@@ -478,7 +481,8 @@ check-idle-power: $(CELL_MODELS)
 	  POWER_FIGURES=$(CHECKS_DIR)/power_workload.txt \
 	  $(call layout_session,scripts/check_power_window.tcl,$(CHECKS_DIR)/power_workload_session.log) ) || exit 1; \
 	python3 scripts/idle_power.py --logs $(CHECKS_DIR)/power_idle.log $(CHECKS_DIR)/power_workload.log \
-	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt
+	    --idle $(CHECKS_DIR)/power_idle.txt --load $(CHECKS_DIR)/power_workload.txt \
+	    $(if $(LOAD_POWER_LIMIT),--load-limit $(LOAD_POWER_LIMIT))
 
 # Setup, hold, insertion and skew of the built tree in both modes, before
 # routing; CHECK_STAGE names another stage's database.
@@ -517,21 +521,31 @@ idle_verdict = if grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1) &&
                then echo "PASS $(2): $$(grep '^idle watch:' $(1))"; \
                else echo "FAIL $(2): $$(grep -m 3 -E 'idle watch|BENCH FAIL' $(1) | tr '\n' ' ')"; false; fi
 
+# A grade whose RTL has leaf clock gates also runs the leaf gate watch, in
+# these runs and in the four-state runs, and each run needs its line.
+LEAF_WATCH := $(if $(filter rtl/kakapo_1200/leaf_gate.sv,$(RTL_FILES)),tests/power/leaf_gate_watch.sv)
+
+leaf_verdict = if grep -q '^leaf gate watch: 0 errors' $(1); \
+               then echo "PASS $(2): $$(grep -m 1 '^leaf gate watch:' $(1))"; \
+               else echo "FAIL $(2): $$(grep -m 1 '^leaf gate watch:' $(1) || echo 'no leaf gate watch line')"; false; fi
+
 check-idle-watch:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for test in $(IDLE_STACK_TESTS); do \
 	    log=$(CHECKS_DIR)/idle_watch_stack_$$test.log; \
 	    ( $(call simulate,kakapo_stack_tb,+define+IDLE_WATCH $(IDLE_STACK_RTL) $(wildcard sim/*.sv) tb/idle_watch.sv \
-	      tb/kakapo_stack_tb.sv,+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) > /dev/null; \
+	      $(LEAF_WATCH) tb/kakapo_stack_tb.sv,+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) > /dev/null; \
 	    $(call idle_verdict,$$log,stack test=$$test) || status=1; \
+	    $(if $(LEAF_WATCH),$(call leaf_verdict,$$log,stack test=$$test leaf gates) || status=1;) \
 	done; \
 	for test in $(IDLE_BLOCK_TESTS); do \
 	    log=$(CHECKS_DIR)/idle_watch_block_$$test.log; \
 	    ( $(call simulate_random,kakapo_tb,$(DESIGN_TOP),+define+IDLE_WATCH $(IDLE_BLOCK_RTL) $(wildcard sim/*.sv) \
-	      tb/idle_watch.sv $(IDLE_BLOCK_BENCH),+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) \
+	      tb/idle_watch.sv $(LEAF_WATCH) $(IDLE_BLOCK_BENCH),+test=$$test +period_ns=$(CORE_PERIOD) $(IDLE_PLUSARGS),$$log) ) \
 	      > /dev/null; \
 	    $(call idle_verdict,$$log,block test=$$test) || status=1; \
+	    $(if $(LEAF_WATCH),$(call leaf_verdict,$$log,block test=$$test leaf gates) || status=1;) \
 	done; \
 	exit $$status
 
@@ -596,9 +610,10 @@ four_state_runs = \
         log=$(FOUR_STATE_DIR)/$(1)_$$test.log; \
         start=$$(date +%s); \
         $(call simulate_within,$(FOUR_STATE_$(2)_SECONDS),$(FOUR_STATE_$(2)_TOP),$(FOUR_STATE_$(2)_RTL) \
-            $(FOUR_STATE_$(2)_BENCH),+test=$$test +period_ns=$(CORE_PERIOD),$$log); \
+            $(LEAF_WATCH) $(FOUR_STATE_$(2)_BENCH),+test=$$test +period_ns=$(CORE_PERIOD),$$log); \
         ran=$$?; \
         $(call four_state_verdict,$$ran,$$log,$(1) test=$$test,$$(($$(date +%s) - start))) || status=1; \
+        $(if $(LEAF_WATCH),$(call leaf_verdict,$$log,$(1) test=$$test leaf gates) || status=1;) \
     done
 
 check-four-state:

@@ -14,6 +14,7 @@ parser.add_argument("--window", metavar="LOG", help="print the idle window that 
 parser.add_argument("--logs", nargs="*", default=[], help="bench logs that must end in BENCH PASS")
 parser.add_argument("--idle", help="power figures of the idle window")
 parser.add_argument("--load", help="power figures of the workload run")
+parser.add_argument("--load-limit", type=float, help="largest standard-cell power of the workload run, mW")
 args = parser.parse_args()
 
 
@@ -76,4 +77,7 @@ ratio = idle / load if load > 0 else float("inf")
 verdict("idle power", ratio <= LIMIT,
         "%.1f%% of full load (idle %.3f mW, workload %.3f mW, standard cells at TT), limit %.0f%%"
         % (100.0 * ratio, idle, load, 100.0 * LIMIT))
+if args.load_limit is not None:
+    verdict("workload power", load <= args.load_limit,
+            "%.3f mW of standard cells at TT, limit %.1f mW" % (load, args.load_limit))
 sys.exit(1 if failures else 0)
