@@ -19,7 +19,7 @@ set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold  8   [get_clocks clk_ring]
 
 # Every pin of both trees, gates and clock pins included, at every corner
-# (Kakapo-LDPC specification, "Clock transition").
+# (Kakapo-LDPC specification, "Clock tree and clock transition").
 set_max_transition -clock_path 80 [get_clocks {clk_core clk_ring}]
 
 # ---------------------------------------------------------------- mode

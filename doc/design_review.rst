@@ -20,7 +20,9 @@ coverage only. Results are recorded with the runs.
 The plan of the speed grade 1200 (Kakapo-LDPC specification, section 14)
 was reviewed against its budgets at 833 ps and against the changes that the
 shorter period makes to each mode before the grade was built. Its findings
-are rows G-1 to G-4.
+are rows G-1 to G-4. The plan of the grade's power rebuild (specification,
+sections 14.6 and 14.7) was reviewed against its budgets and mode changes
+before it was built, and its findings are rows P-1 to P-4.
 
 .. csv-table::
    :header: "ID", "Severity", "Failing case", "Fix", "Covered by"
@@ -46,6 +48,10 @@ are rows G-1 to G-4.
    "G-2", "medium", "A register after an SRAM inside the layer loop would break the 6-cycle latency from a sum read to its check-node update, which the gather pipeline uses in full, and take the worst iteration past 960 cycles. Outside the loop (unload into ``u_dec_out``, commit, restarts) a stage costs one cycle a pass against the word's margin.", "No stage is added. The grade keeps the RTL of release 1.1.", "``test=workload``, ``FIGURE iteration_cycles`` and ``FIGURE word5_cycles`` (878 and 4,675 cycles with the same RTL in R22, and at 0.833 ns in R24 and R26)."
    "G-3", "medium", "The block's M7 straps are the abstract's supply pins, on which the stack's M8 straps land. Changing them for the grade's higher power would change the abstract, and the grade would no longer fit release 1.1's slot.", "The M7 straps stay release 1.1's. Grid work for the grade's power belongs below M7 only; none was done, and release 1.2 keeps release 1.1's grid below M7 too.", "The rebuilt rows of the grade's sign-off (abstract equal byte for byte, R24 and R26) and its IR check (0.94% against 1%, R24 and R26)."
    "G-4", "medium", "In ``func`` the scan hops between copies are launched by a lockup latch at the falling edge. The worst (``u_dec3/scan_out[7]`` to ``u_dec4/scan_in[7]``) kept +117 ps at 1.111 ns (R22), and half a period at 833 ps is 139 ps shorter, so it would come out near -22 ps. Case analysis on ``scan_en`` does not reach through the copies' views, which keep the arcs of both modes.", "In the grade's stack, setup is checked one period later in ``func`` through ``scan_out[0:14]`` of copies 0 to 6, with hold at its own edge, because the gate at the end of each chain holds ``scan_out`` at 0 while ``scan_en`` is 0. ``shift`` times the hops in full.", "The block testbench's port protocol assertion (``scan_out[14:0]`` is 0 while ``scan_en`` is 0) on RTL and netlist. The stack's timing in ``shift`` (R24, R26)."
+   "P-1", "medium", "The grade's flow files only sourced the 900 MHz grade's. A grid, tree or recovery change made in those would reach the 900 MHz grade's base, whose final DEF must equal release 1.0's.", "The grade's clock script (and any grid script) is a file of its own in ``flow/kakapo_1200/``. The files in ``flow/kakapo/`` stay byte-equal.", "``make base``, which fails unless the base's final DEF equals release 1.0's (CI and the 900 MHz grade's release run)."
+   "P-2", "medium", "A deep gate of the root gates' cell, an ``ICGx1``, drives about 118 ps at SS into 16 registers (11.5 fF), against about 29 ps that the tree read at register clock pins at TT.", "The leaf gates are ``ICGx4_ASAP7_75t_SL`` into at most 20 registers (about 40 ps at SS), the syndrome rows get a tree below their gate, and both modes of the grade's constraints set an 80 ps clock-path limit.", "``check-clock-slew`` at every tree pin at SS, TT and FF in both modes (R29: 73.2 ps at worst with the roots beside their pins)."
+   "P-3", "medium", "A gate stage deep in the tree adds about 45 ps at SS to its registers' clock. Left unbalanced, it would meet ungated registers on the location-stitched chains, whose hold in ``shift`` keeps only the 15 ps repair margin, and eat into the 80 ps skew limit.", "The tree ends at each leaf gate's clock pin and balances the time behind it against the ungated registers.", "``check-tree-modes`` on the trial trees before routing (R29: skew 17.5 to 26.6 ps, insertion at most 265.1 ps at SS, ``shift`` hold +15.0 ps on every chain, with only the reset synchronizers' first stages short until the routed repair adds their buffers), then the sign-off's timing in both modes."
+   "P-4", "medium", "A gated group that kept its load enable beside its gate would hold its value twice, and a mutant of either hold would change nothing that the locked testbench can see, with the block at 27 of 30 and 19 of 20 mutants against 85% and 70%.", "No gated group keeps a load enable. The syndrome rows take the new layer parity unless a correction reaches them, so a gate open in a wrong cycle changes the row.", "The grade's mutants on its RTL: 27 of 30 and 19 of 20 caught (R29)."
 
 2. Cases that held
 ==================

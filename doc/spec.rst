@@ -1042,8 +1042,9 @@ The grade keeps the items below from the 900 MHz grade.
 * At most 6 cycles from a sum read to its check-node update, with the
   running-minimum update in one cycle (section 5.2).
 * At most 960 cycles an iteration and 5,199 cycles for a word that converges
-  in five iterations (section 11). The RTL is the same, so the testbench's
-  878 and 4,675 cycles (R22) hold for the grade.
+  in five iterations (section 11). The grade's RTL differs only in the
+  clock gates of section 14.6, and the testbench reads the same 878 and
+  4,675 cycles on it (R22, and R29 with the gates).
 * Setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, and clock
   uncertainties of 35 ps (core setup), 300 ps (ring setup) and 8 ps (hold).
 * ``clk_ring`` and scan shift at 100 MHz, every port registered, full scan
@@ -1058,15 +1059,20 @@ The grade keeps the items below from the 900 MHz grade.
 14.4 RTL and layout
 -------------------
 
-The grade's RTL is release 1.1's, unchanged, and its design file lists the
-same sources. An RTL change made for the grade alone must go into a file of
-the grade, so that the elaborated RTL of the 900 MHz grade stays the one
-that its frozen layout is proven against.
+The grade's RTL is release 1.1's with the clock gates of section 14.6,
+which are made in the grade's own copies of ``kakapo.sv``, ``cn_unit.sv``
+and ``syndrome.sv`` and its ``leaf_gate.sv`` (``rtl/kakapo_1200/``). Its
+design file lists those in place of the shared files. An RTL change made
+for the grade alone must go into a file of the grade, so that the
+elaborated RTL of the 900 MHz grade stays the one that its frozen layout is
+proven against.
 
 The grade is laid out in full by the flow from its own synthesis, not by
 the ECO that made release 1.1. Its settings in ``flow/kakapo_1200/`` take
-the 900 MHz grade's floorplan, SRAM places, power grid, clock tree and
-routing settings, and name the grade's constraints. The spare groups of
+the 900 MHz grade's floorplan, SRAM places and routing settings, name the
+grade's constraints, and have a clock script of their own (section 14.7).
+The 900 MHz grade's flow files stay as they are, so that its base still
+rebuilds release 1.0's layout. The spare groups of
 release 1.1 (15 groups of 13 cells, section 9.4) are placed by the flow at
 the end of detailed placement, so that every point of the standard-cell
 area lies within about 40 um of a group. The grade has no earlier layout,
@@ -1107,3 +1113,66 @@ the exception (R24). Case analysis on ``scan_en`` cannot remove it, because
 it does not reach through the copies' timing views, which keep the arcs of
 both modes (section 12). A false path would leave ``clk_core`` with no timed
 path inside the stack, which the sign-off counts as a blanket exception.
+
+14.6 Register-group clock gates
+-------------------------------
+
+Release 1.2's grade drew 33.6 mW of standard-cell power on the workload at
+TT, and its clock network took 16.0 mW of it: the four root gates of the
+decoding units pass three core cycles in four, and nearly every register
+behind them is clocked in each of those cycles, whether or not it loads
+(run R28). The grade therefore gates the register groups below that hold
+their value in most cycles, each with a gate of its own beside it.
+
+=================================== ========== ====== ===================================
+Group                               Registers  Gates  Enable, besides the core reset
+=================================== ========== ====== ===================================
+old planes of a lane, one bank      20         128    ``load_shift`` and ``load_bank``
+                                                      equal to the bank
+running state and gather parity of  11         128    ``update6_q`` of the slot
+a lane, one slot
+syndrome row of one layer           128        8      the layer's scatter end, or a
+                                                      correction that names the layer
+=================================== ========== ====== ===================================
+
+Each gate is an ``ICGx4_ASAP7_75t_SL`` below its unit's root gate
+(``u_cg_cnu`` or ``u_cg_synd``). Its test enable is ``scan_en``, and its
+enable is ORed with the synchronized core reset, which forces every gate
+open as it does the root gates. A gate passes the edge of the same cycle
+in which the load enable that it replaces was true, so no stage is added
+and the layer loop keeps its cycles (878 an iteration and 4,675 for a word
+of five iterations in the testbench).
+
+The registers have no load enable beside their gate, so the gate alone
+holds them: the old planes shift, the running state takes the update, and
+a syndrome row takes the new layer parity unless a correction reaches it.
+A gate open in a wrong cycle therefore changes the state, and the
+testbench can see it.
+
+The target on the workload at TT is a standard-cell power of at most
+30.2 mW, 10% under release 1.2's 33.6 mW, which ``check-idle-power``
+holds, with idle power at most 15% of the new full load as before.
+
+14.7 Clock tree and clock transition
+------------------------------------
+
+An ``ICGx4`` drives 20 registers (about 14 fF) with a 40 ps transition at
+SS, where an ``ICGx1`` would give about 140 ps. The tree ends at the clock
+pin of every gate of 24 registers or fewer and counts the time behind it,
+so no buffer follows those gates, and a tree is built below each syndrome
+row gate. The gate stage adds about 45 ps at SS to its registers' clock,
+which the tree balances against the ungated registers. Each tree's root
+buffer stands beside its port pin.
+
+Every pin of both trees, buffers, gates and register clock pins alike, has
+a clock-path transition limit of 80 ps at each corner and in each mode,
+set by ``set_max_transition -clock_path`` in both modes of the grade's
+block constraints. The trial tree with the gates read at most 70.2 ps at
+SS, at the input of the ``clk_ring`` root buffer, on the wire from the port
+(run R29). The limit keeps 14% over that figure. ``check-clock-slew`` reads
+every pin of both trees at SS, TT and FF in ``func`` and ``shift`` against
+it.
+
+The 900 MHz grade's layout is frozen and its constraints set no such limit.
+Its worst pin reads 78.4 ps at SS, at the ``clk_ring`` root buffer's input
+(R28).

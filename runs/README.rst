@@ -34,6 +34,7 @@ R25  release 1.2, 900 MHz grade   50eb824         +197.1    0         +13.0     
 R26  release 1.2, 1200 grade      50eb824         +46.9     0         +13.1      n/a       0    11,173      ``r26_release_1_2_1200.rst``
 R27  1200 stack, whole sign-off   50eb824 (tree)  +80.0     0         +24.7      n/a       0    n/a         ``r27_stack_1200_whole.rst``
 R28  power split, R26 layout      d421e0f (tree)  +46.9     0         +13.1      n/a       0    11,173      ``r28_power_split_1200.rst``
+R29  leaf gate trials, 1200       3596eab (tree)  +43.9     0         +12.2      9         0    10,763      ``r29_leaf_gates_1200.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
