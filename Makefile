@@ -935,7 +935,7 @@ stack-early:
 	@for file in $(OWN_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp $(COMMITTED_VIEWS)/$$file $(STACK_VIEWS)/$$file; done
 	@for file in $(SHARED_VIEWS); do test -e $(STACK_VIEWS)/$$file || cp views/$$file $(STACK_VIEWS)/$$file; done
 	@$(MAKE) --no-print-directory $(STACK_BUILD)/synth.v STACK_COPY="$(filter-out $(BUILD)/final.gds,$(STACK_COPY))"
-	signoff run signoff/$(STACK).toml --early $(STACK_BUILD)/synth.v --out $(STACK_EARLY_OUT)
+	signoff run signoff/$(STACK).toml --early $(STACK_BUILD)/synth.v -j $(THREADS) --out $(STACK_EARLY_OUT)
 
 stack-signoff: $(STACK_BUILD)/final.gds
 	signoff run signoff/$(STACK).toml --out $(STACK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
