@@ -835,15 +835,21 @@ a 4,800 MT/s NAND interface, and takes the slot of release 1.1 in the same
 column of eight (Kakapo-LDPC specification, section 14). Its abstract and
 pin order are release 1.1's byte for byte, so the stack's floorplan, pins,
 supply straps and power grid of sections 2 and 7 serve either grade. Its
-RTL is release 1.1's, so ports, ring, resets, scan and throughput in cycles
-are unchanged. Its layout, netlist, parasitics, timing views and clock
-arrivals are its own, because it is laid out in full at 833 ps.
+RTL is release 1.1's with clock gates of its own beside the check-node
+state and the syndrome rows (Kakapo-LDPC specification, section 14.6), so
+ports, ring, resets, scan and throughput in cycles are unchanged. Its
+layout, netlist, parasitics, timing views and clock arrivals are its own,
+because it is laid out in full at 833 ps, with its own clock tree and its
+own grid below M7.
 
 The core port budgets keep the 900 MHz grade's share of the period, and
 the crossings and reset inputs are bounded by one core period. The SRAM
-power taken for IR scales with the clock, and dynamic power rises by about
-a third (95.05 mW against 72.42 mW at TT on the testbench's workload, R24
-against R22). The block's IR drop reads 0.94% against its 1% share (R24).
+power taken for IR scales with the clock. The grade's standard cells draw
+26.59 mW at TT on the testbench's workload with the clock gates, against
+33.63 mW in release 1.2 (trial layout of R29 and R26), and its whole power
+and IR drop are stated with its run record in the README. Every pin of the
+grade's clock trees keeps a transition of at most 80 ps at each corner
+(specification, section 14.7).
 The block budgets that differ from section 3.1 are listed below,
 with the external delay of each grade and the internal time that the 1200
 grade leaves.
@@ -894,21 +900,27 @@ the stack.
 12.3 Clock arrival
 ------------------
 
-The mean clock arrivals of the grade's first layout, as its committed
-arrival files hold them, are listed below beside those of section 3.2.
+The mean clock arrivals of the grade's gated layout (release 1.3's
+candidate), as its committed arrival files hold them, are listed below
+beside those of section 3.2 and of the grade's first layout (release 1.2).
 
 ============ ============= ======== ======== ========
 Clock        Grade         SS (ps)  TT (ps)  FF (ps)
 ============ ============= ======== ======== ========
 ``clk_core`` 900 MHz       196.4    152.7    129.7
-``clk_core`` 1200          203.8    158.0    133.8
+``clk_core`` 1200, 1.2     203.8    158.0    133.8
+``clk_core`` 1200, gated   228.9    176.6    148.8
 ``clk_ring`` 900 MHz       164.2    129.3    110.9
-``clk_ring`` 1200          166.5    130.5    111.0
+``clk_ring`` 1200, 1.2     166.5    130.5    111.0
+``clk_ring`` 1200, gated   158.5    123.1    104.3
 ============ ============= ======== ======== ========
 
 They are measured as in section 3.2, behind the clock pin and without the
-constraints' driving cell. The grade's trees are built anew, so its core
-arrival lies up to 7.4 ps later than the 900 MHz grade's. The chip
+constraints' driving cell. The grade's trees are built anew. In the gated
+layout the registers behind a leaf gate are clocked through one more cell,
+and the tree is balanced for them, so the core arrival lies 32.5 ps later
+than the 900 MHz grade's at SS, and a chip must take the arrival files of
+the layout that it integrates. The chip
 balances its clock to the eight copies' clock pins as in section 3.3 and
 counts the grade's mean arrival behind each pin. The insertion and skew
 limits of section 3.3 apply unchanged.
@@ -938,9 +950,9 @@ Port                               Setup side, from the copy's clock pin      Ho
 every port in ``shift``            4.0 ns, the shared inputs from ``u_dec0``  as above
 ================================== ========================================== ==============================
 
-At SS, for example, ``chK_data`` is given 498.8 ps of input delay from
-``u_decK``'s clock pin for setup and 243.8 ps for hold, with the arrival of
-the grade's first layout.
+At SS, for example, ``chK_data`` is given 523.9 ps of input delay from
+``u_decK``'s clock pin for setup and 268.9 ps for hold, with the arrival of
+the grade's gated layout.
 
 In ``func`` the grade's stack also checks the setup of the hops between
 copies on chains 0 to 14 one period later, through the ``scan_out[0:14]``

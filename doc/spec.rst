@@ -1173,6 +1173,37 @@ SS, at the input of the ``clk_ring`` root buffer, on the wire from the port
 every pin of both trees at SS, TT and FF in ``func`` and ``shift`` against
 it.
 
-The 900 MHz grade's layout is frozen and its constraints set no such limit.
-Its worst pin reads 78.4 ps at SS, at the ``clk_ring`` root buffer's input
-(R28).
+The 900 MHz grade's layout is frozen. It meets the limit at every corner
+and mode, with 78.4 ps at worst at SS at the ``clk_ring`` root buffer's
+input (R28), but its constraints set no limit, because its flow reads the
+same constraints and aims its placement repair and tree at the limit: with
+the limit in place, its base no longer rebuilds release 1.0's layout
+(R29).
+
+14.8 Power grid below M7
+------------------------
+
+The grade's SRAMs take a third more power than the 900 MHz grade's
+(section 14.2), and release 1.2's grade, on the 900 MHz grade's grid, read
+0.94% of drop on VDD at the supply terminals of ``u_ram_cns`` and 0.89% on
+VSS at the hold buffers at the row ends beside ``u_ram_sum2``'s pin
+channel, against the block's 1% share (R28). Of the 6.6 mV from
+``u_ram_cns``, 5.0 mV fell in the SRAM's M4 bar, the SRAM M5 straps and
+the M6 run east to the next M7 straps, and the VSS worst sat 3.5 um of
+M1 and M2 rail from its nearest M5 strap. The grade's grid keeps the M7
+straps, which are the abstract's supply pins, and changes only what lies
+below them:
+
+=================== ========================= =========================
+Straps              900 MHz grade             1200 grade
+=================== ========================= =========================
+M5 over the SRAMs   0.12 um, every 2.7 um     0.12 um, every 1.35 um
+M5 in the core      0.12 um, every 5.4 um     0.12 um, every 2.7 um
+M6 in the core      0.288 um, every 5.4 um    0.544 um, every 5.4 um
+M7                  0.544 um, every 5.4 um    the same
+=================== ========================= =========================
+
+The target is a static drop of at most 0.85% on each rail, which leaves
+15% of the block's share for the SRAMs' assumed power. The denser M5 takes
+signal tracks, and the grade still routes without overflow beyond a few
+tracks and without DRC faults.

@@ -118,6 +118,22 @@ Checks on the trials
 * The leaf gate watch on the RTL (``check-idle-watch``, ``check-four-state``)
   passed every run, 264 gates a copy.
 
+The 900 MHz grade and the limit
+===============================
+
+The 900 MHz grade's layout meets 80 ps at every corner and mode (78.4 ps
+at worst, R28). To see whether the limit could stand in its constraints,
+a clean clone of 7b4f2c2 with the same ``set_max_transition -clock_path``
+line in both of that grade's modes ran ``make base``. Synthesis gave the
+same netlist, but placement repair and the tree builder aim at the limit,
+and the tree came out with 433 buffers against 576::
+
+   base: final DEF sha256 60f30e4971460f076f6035855c5995d3be82195861621f486dd9513474daf65c differs from release 1.0
+
+The base would then no longer rebuild release 1.0's layout, so the limit
+stays out of the 900 MHz grade's constraints, and ``check-clock-slew``
+states that grade's figures without a limit.
+
 Not done in these trials: the sign-off's own checks on a trial layout, the
 grid below M7, and the stack. The standard-cell power of trials 2 and 4
 was not measured, since each gate-level workload run takes about 17
