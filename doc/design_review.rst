@@ -46,7 +46,7 @@ before it was built, and its findings are rows P-1 to P-4.
    "SR-4", "medium", "A core reset could clear the register read-data register while the ring node was capturing it as a good read.", "The read-data register is not reset and is loaded only when a read is served.", "``test=reset_core`` with the reset in each cycle of a register read."
    "G-1", "medium", "Moving SRAM columns to shorten core paths at 833 ps would take the channel SRAM away from the forward shifter in the east column, which it feeds beside the sums, and lengthen the sum path.", "The channel SRAM stays east, beside the forward shifter, and every SRAM keeps the place that it has in the 900 MHz grade.", "The grade's placement, which takes the 900 MHz grade's SRAM places, and its sign-off timing (R24, R26)."
    "G-2", "medium", "A register after an SRAM inside the layer loop would break the 6-cycle latency from a sum read to its check-node update, which the gather pipeline uses in full, and take the worst iteration past 960 cycles. Outside the loop (unload into ``u_dec_out``, commit, restarts) a stage costs one cycle a pass against the word's margin.", "No stage is added. The grade keeps the RTL of release 1.1.", "``test=workload``, ``FIGURE iteration_cycles`` and ``FIGURE word5_cycles`` (878 and 4,675 cycles with the same RTL in R22, and at 0.833 ns in R24 and R26)."
-   "G-3", "medium", "The block's M7 straps are the abstract's supply pins, on which the stack's M8 straps land. Changing them for the grade's higher power would change the abstract, and the grade would no longer fit release 1.1's slot.", "The M7 straps stay release 1.1's. Grid work for the grade's power belongs below M7 only. Release 1.2 kept release 1.1's grid below M7, and the power rebuild gives the grade a grid of its own below M7 (specification, section 14.8).", "The rebuilt rows of the grade's sign-off (abstract equal byte for byte, R24 and R26, and R30 with the grade's own grid) and its IR check (0.94% against 1% in R24 and R26; R30 with the grade's grid)."
+   "G-3", "medium", "The block's M7 straps are the abstract's supply pins, on which the stack's M8 straps land. Changing them for the grade's higher power would change the abstract, and the grade would no longer fit release 1.1's slot.", "The M7 straps stay release 1.1's. Grid work for the grade's power belongs below M7 only. Release 1.2 kept release 1.1's grid below M7, and the power rebuild gives the grade a grid of its own below M7 (specification, section 14.8).", "The rebuilt rows of the grade's sign-off (abstract equal byte for byte, R24 and R26, and R31 with the grade's own grid) and its IR check (0.94% against 1% in R24 and R26; R30 and R31 with the grade's grid)."
    "G-4", "medium", "In ``func`` the scan hops between copies are launched by a lockup latch at the falling edge. The worst (``u_dec3/scan_out[7]`` to ``u_dec4/scan_in[7]``) kept +117 ps at 1.111 ns (R22), and half a period at 833 ps is 139 ps shorter, so it would come out near -22 ps. Case analysis on ``scan_en`` does not reach through the copies' views, which keep the arcs of both modes.", "In the grade's stack, setup is checked one period later in ``func`` through ``scan_out[0:14]`` of copies 0 to 6, with hold at its own edge, because the gate at the end of each chain holds ``scan_out`` at 0 while ``scan_en`` is 0. ``shift`` times the hops in full.", "The block testbench's port protocol assertion (``scan_out[14:0]`` is 0 while ``scan_en`` is 0) on RTL and netlist. The stack's timing in ``shift`` (R24, R26)."
    "P-1", "medium", "The grade's flow files only sourced the 900 MHz grade's. A grid, tree or recovery change made in those would reach the 900 MHz grade's base, whose final DEF must equal release 1.0's.", "The grade's clock script (and any grid script) is a file of its own in ``flow/kakapo_1200/``. The files in ``flow/kakapo/`` stay byte-equal.", "``make base``, which fails unless the base's final DEF equals release 1.0's (CI and the 900 MHz grade's release run)."
    "P-2", "medium", "A deep gate of the root gates' cell, an ``ICGx1``, drives about 118 ps at SS into 16 registers (11.5 fF), against about 29 ps that the tree read at register clock pins at TT.", "The leaf gates are ``ICGx4_ASAP7_75t_SL`` into at most 20 registers (about 40 ps at SS), the syndrome rows get a tree below their gate, and both modes of the grade's constraints set an 80 ps clock-path limit.", "``check-clock-slew`` at every tree pin at SS, TT and FF in both modes (R29: 73.2 ps at worst with the roots beside their pins)."

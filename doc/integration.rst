@@ -574,7 +574,8 @@ The block's IR run is fed only where its M7 straps cross those M8 straps, so
 its share includes the lateral drop in the block's M7 and M5. A chip whose M8
 straps stand elsewhere over the copies must repeat the block's IR run with
 those feed points. The grids are made by ``flow/kakapo/pdn.tcl`` for the
-block and ``flow/kakapo_stack/pdn.tcl`` for the stack.
+block (``flow/kakapo_1200/pdn.tcl`` for the speed grade 1200, with the same
+M7 straps) and ``flow/kakapo_stack/pdn.tcl`` for the stack.
 
 7.2 Static IR drop
 ------------------

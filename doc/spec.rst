@@ -1204,6 +1204,7 @@ M7                  0.544 um, every 5.4 um    the same
 =================== ========================= =========================
 
 The target is a static drop of at most 0.85% on each rail, which leaves
-15% of the block's share for the SRAMs' assumed power. The denser M5 takes
+15% of the block's share for the SRAMs' assumed power. On release 1.2's
+netlist the grade's grid read 0.585% on VDD and 0.63% on VSS (R30). The denser M5 takes
 signal tracks, and the grade still routes without overflow beyond a few
 tracks and without DRC faults.

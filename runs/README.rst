@@ -35,6 +35,7 @@ R26  release 1.2, 1200 grade      50eb824         +46.9     0         +13.1     
 R27  1200 stack, whole sign-off   50eb824 (tree)  +80.0     0         +24.7      n/a       0    n/a         ``r27_stack_1200_whole.rst``
 R28  power split, R26 layout      d421e0f (tree)  +46.9     0         +13.1      n/a       0    11,173      ``r28_power_split_1200.rst``
 R29  leaf gate trials, 1200       3596eab (tree)  +43.9     0         +12.2      9         0    10,763      ``r29_leaf_gates_1200.rst``
+R30  grid below M7, 1200          d421e0f (tree)  +44.7     0         +13.2      35        0    n/a         ``r30_grid_1200.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
