@@ -107,9 +107,16 @@ set_wire_rc -clock -layer M5
 # mid-height west pins to the far corners. The skew bound keeps the builder
 # from spending skew on timing and leaves half of the 80 ps limit for
 # routing and the SRAM leaves.
+#
+# The builder aims at the constraints' 80 ps clock-path limit unless told
+# otherwise, and at that aim it used fewer, slower buffers: the registers'
+# mean arrival rose to 228.9 ps at SS, and the stack's output budgets from
+# the copies' clock pins (325 ps less that arrival) fell under the 100 ps
+# that the sign-off takes as the least output delay. Aimed at 60 ps, the
+# tree brings the mean arrival to 218.5 ps.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
                      -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                     -max_skew 40
+                     -max_skew 40 -max_slew 60
 
 # ---------------------------------------------------------------- root buffers
 # The builder leaves each root buffer among its first branches, up to 37 um
