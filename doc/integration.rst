@@ -910,16 +910,16 @@ Clock        Grade         SS (ps)  TT (ps)  FF (ps)
 ============ ============= ======== ======== ========
 ``clk_core`` 900 MHz       196.4    152.7    129.7
 ``clk_core`` 1200, 1.2     203.8    158.0    133.8
-``clk_core`` 1200, gated   228.9    176.6    148.8
+``clk_core`` 1200, gated   218.5    169.0    142.9
 ``clk_ring`` 900 MHz       164.2    129.3    110.9
 ``clk_ring`` 1200, 1.2     166.5    130.5    111.0
-``clk_ring`` 1200, gated   158.5    123.1    104.3
+``clk_ring`` 1200, gated   158.2    124.7    106.7
 ============ ============= ======== ======== ========
 
 They are measured as in section 3.2, behind the clock pin and without the
 constraints' driving cell. The grade's trees are built anew. In the gated
 layout the registers behind a leaf gate are clocked through one more cell,
-and the tree is balanced for them, so the core arrival lies 32.5 ps later
+and the tree is balanced for them, so the core arrival lies 22.1 ps later
 than the 900 MHz grade's at SS, and a chip must take the arrival files of
 the layout that it integrates. The chip
 balances its clock to the eight copies' clock pins as in section 3.3 and
@@ -951,8 +951,8 @@ Port                               Setup side, from the copy's clock pin      Ho
 every port in ``shift``            4.0 ns, the shared inputs from ``u_dec0``  as above
 ================================== ========================================== ==============================
 
-At SS, for example, ``chK_data`` is given 523.9 ps of input delay from
-``u_decK``'s clock pin for setup and 268.9 ps for hold, with the arrival of
+At SS, for example, ``chK_data`` is given 513.5 ps of input delay from
+``u_decK``'s clock pin for setup and 258.5 ps for hold, with the arrival of
 the grade's gated layout.
 
 In ``func`` the grade's stack also checks the setup of the hops between

@@ -1162,7 +1162,13 @@ pin of every gate of 24 registers or fewer and counts the time behind it,
 so no buffer follows those gates, and a tree is built below each syndrome
 row gate. The gate stage adds about 45 ps at SS to its registers' clock,
 which the tree balances against the ungated registers. Each tree's root
-buffer stands beside its port pin.
+buffer stands beside its port pin. The tree is built for 60 ps edges,
+under the limit below: built for the limit itself, it used fewer and
+slower buffers, and the registers' mean arrival at SS reached 228.9 ps,
+which leaves the stack's ``chK_ready`` a budget of 325 ps less that
+arrival from the copy's clock pin, under the 100 ps that the sign-off
+takes as the least output delay (section 14.5). At 60 ps the mean arrival
+is 218.5 ps.
 
 Every pin of both trees, buffers, gates and register clock pins alike, has
 a clock-path transition limit of 80 ps at each corner and in each mode,
