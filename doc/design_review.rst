@@ -51,7 +51,7 @@ before it was built, and its findings are rows P-1 to P-4.
    "P-1", "medium", "The grade's flow files only sourced the 900 MHz grade's. A grid, tree or recovery change made in those would reach the 900 MHz grade's base, whose final DEF must equal release 1.0's.", "The grade's clock script (and any grid script) is a file of its own in ``flow/kakapo_1200/``. The files in ``flow/kakapo/`` stay byte-equal.", "``make base``, which fails unless the base's final DEF equals release 1.0's (CI and the 900 MHz grade's release run)."
    "P-2", "medium", "A deep gate of the root gates' cell, an ``ICGx1``, drives about 118 ps at SS into 16 registers (11.5 fF), against about 29 ps that the tree read at register clock pins at TT.", "The leaf gates are ``ICGx4_ASAP7_75t_SL`` into at most 20 registers (about 40 ps at SS), the syndrome rows get a tree below their gate, and both modes of the grade's constraints set an 80 ps clock-path limit.", "``check-clock-slew`` at every tree pin at SS, TT and FF in both modes (R29: 73.2 ps at worst with the roots beside their pins)."
    "P-3", "medium", "A gate stage deep in the tree adds about 45 ps at SS to its registers' clock. Left unbalanced, it would meet ungated registers on the location-stitched chains, whose hold in ``shift`` keeps only the 15 ps repair margin, and eat into the 80 ps skew limit.", "The tree ends at each leaf gate's clock pin and balances the time behind it against the ungated registers.", "``check-tree-modes`` on the trial trees before routing (R29: skew 17.5 to 26.6 ps, insertion at most 265.1 ps at SS, ``shift`` hold +15.0 ps on every chain, with only the reset synchronizers' first stages short until the routed repair adds their buffers), then the sign-off's timing in both modes."
-   "P-4", "medium", "A gated group that kept its load enable beside its gate would hold its value twice, and a mutant of either hold would change nothing that the locked testbench can see, with the block at 27 of 30 and 19 of 20 mutants against 85% and 70%.", "No gated group keeps a load enable. The syndrome rows take the new layer parity unless a correction reaches them, so a gate open in a wrong cycle changes the row.", "The grade's mutants on its RTL: 27 of 30 and 19 of 20 caught (R29)."
+   "P-4", "medium", "A gated group that kept its load enable beside its gate would hold its value twice, and a mutant of either hold would change nothing that the locked testbench can see, with the block at 27 of 30 and 19 of 20 mutants against 85% and 70%.", "No gated group keeps a load enable. The syndrome rows take the new layer parity unless a correction reaches them, so a gate open in a wrong cycle changes the row. Open: on the correction path the toggle is still qualified by the row's layer, a second hold, so a row clocked by a wrong correction enable keeps its value.", "The grade's block mutants on its RTL: 27 of 30 and 19 of 20 caught (R29, R31). Control mutants on the correction enable's layer term survive (block 97 in R29, stack 96 in R31), as the open part of the fix leaves them."
 
 2. Cases that held
 ==================
