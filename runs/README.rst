@@ -36,6 +36,7 @@ R27  1200 stack, whole sign-off   50eb824 (tree)  +80.0     0         +24.7     
 R28  power split, R26 layout      d421e0f (tree)  +46.9     0         +13.1      n/a       0    11,173      ``r28_power_split_1200.rst``
 R29  leaf gate trials, 1200       3596eab (tree)  +43.9     0         +12.2      9         0    10,763      ``r29_leaf_gates_1200.rst``
 R30  grid below M7, 1200          d421e0f (tree)  +44.7     0         +13.2      35        0    n/a         ``r30_grid_1200.rst``
+R31  1200 rebuilt, --record       7bb1d66         +58.0     0         +12.5      n/a       0    10,848      ``r31_record_1200.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of

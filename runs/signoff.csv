@@ -20,19 +20,19 @@ kakapo_1200,bench_idle_end_ns,9692
 kakapo_1200,bench_idle_start_ns,7692
 kakapo_1200,bench_iteration_cycles,878
 kakapo_1200,bench_word5_cycles,4675
-kakapo_1200,cell_area_um2,11172.7
+kakapo_1200,cell_area_um2,10847.9
 kakapo_1200,core_area_um2,42200.4
 kakapo_1200,die_area_um2,43147.5
 kakapo_1200,excepted_endpoints,1248
 kakapo_1200,exceptions,14
-kakapo_1200,hold_slack_ns,0.013115
+kakapo_1200,hold_slack_ns,0.012525
 kakapo_1200,max_delays_ns,0.833
 kakapo_1200,period_ns,0.833
-kakapo_1200,power_mw,95.0478
-kakapo_1200,setup_slack_ns,0.046944
-kakapo_1200,synth_cells,63424
-kakapo_1200,timed_endpoints,54236
-kakapo_1200,wire_length_um,773589
+kakapo_1200,power_mw,88.6869
+kakapo_1200,setup_slack_ns,0.057992
+kakapo_1200,synth_cells,60249
+kakapo_1200,timed_endpoints,54764
+kakapo_1200,wire_length_um,730969
 kakapo_stack,bench_word5_cycles,4675
 kakapo_stack,cell_area_um2,213.276
 kakapo_stack,core_area_um2,394635
@@ -53,12 +53,12 @@ kakapo_stack_1200,core_area_um2,394635
 kakapo_stack_1200,die_area_um2,394635
 kakapo_stack_1200,excepted_endpoints,258
 kakapo_stack_1200,exceptions,9
-kakapo_stack_1200,hold_slack_ns,0.024681
+kakapo_stack_1200,hold_slack_ns,0.029267
 kakapo_stack_1200,max_delays_ns,0.833
 kakapo_stack_1200,multicycles,3
 kakapo_stack_1200,period_ns,0.833
-kakapo_stack_1200,power_mw,760.903
-kakapo_stack_1200,setup_slack_ns,0.07997
+kakapo_stack_1200,power_mw,710.015
+kakapo_stack_1200,setup_slack_ns,0.095458
 kakapo_stack_1200,synth_cells,0
 kakapo_stack_1200,timed_endpoints,3618
-kakapo_stack_1200,wire_length_um,37490
+kakapo_stack_1200,wire_length_um,37492.7
