@@ -98,9 +98,8 @@ it draws 710.0 mW on the workload against 760.9 mW (R26). Coverage is
   clocked by any correction that names the second rotator hold its value,
   because its toggle is still qualified by the row's layer (design review,
   P-4). The testbench is locked for this rebuild, so the survivors could
-  not get better tests; the item stands in ``signoff/pending`` with its
-  figure, so that a normal run reads SIGNOFF OPEN on ``ir`` and
-  ``mutants``.
+  not get better tests. The item was added to ``signoff/pending`` with
+  its figure after the run; no whole stack run has been made since.
 
 Own checks
 ==========
