@@ -30,7 +30,8 @@ The block's ports are listed below. Each input goes straight to a flop, and
 each output comes from a flop or, on the ring outputs, from a
 negative-level lockup latch. Each scan output comes from its chain's lockup
 latch through an AND gate with ``scan_en``. The reset value is reached by the fourth rising
-edge of the port's clock after its domain's reset pin falls (section 8.2).
+edge of the port's clock after its domain's reset pin falls (section 8.2), and
+``ring_out_*`` show it from the falling edge that follows.
 
 ============== === ===== ========= ====== =====================================================
 Port           Dir Width Clock     Reset  Description
@@ -105,7 +106,7 @@ block loads, decodes and returns one word at a time.
 * With ``CTRL.ENABLE`` set and no word in flight it is 1.
 * Once the first beat of a word has been accepted it stays 1 until the 144th
   beat is accepted, whatever ``CTRL.ENABLE`` does in the meantime.
-* It is 0 from the cycle after the 144th beat is accepted. It may rise again
+* It is 0 from the cycle after the 144th beat is accepted. It rises again
   in the cycle after the word's status beat is accepted, if ``CTRL.ENABLE`` is
   set then.
 * When ``CTRL.ENABLE`` is cleared with no word in flight, it falls within two
@@ -221,18 +222,18 @@ carries data 0. Flag bits 4:1 are 0. ADDR repeats the address read.
 The copy sends its reply once it has the data, starting in a cycle in which no
 byte arrives, so the reply takes the output slot of an idle input cycle and
 does not cut a forwarded byte. When the host keeps to section 5.5 no other
-traffic passes the copy, and the reply has idle cycles on both sides. The
-header then leaves ``ring_out_*`` within 10 ``clk_ring`` cycles after the ADDR
-byte was sampled. Replies are forwarded unchanged by later copies and leave
-the stack at ``u_dec7``.
+traffic passes the copy, and the reply has idle cycles on both sides. With
+the ADDR byte sampled at rising edge *E*, the next copy samples the header by
+edge *E* + 10. Replies are forwarded unchanged by later copies and leave the
+stack at ``u_dec7``.
 
 Bytes that arrive at a copy while it sends a reply are dropped, and
 ``RING_STATUS.OVERRUN`` is set. The copy then discards incoming bytes until it
 sees a cycle with ``ring_in_valid`` at 0, so that the rest of a cut packet is
 not taken as a header. A REG_READ addressed to a copy that still owes a reply
 is ignored and sets ``RING_STATUS.OVERRUN``, and so is a REG_WRITE, REG_READ
-or MAP_WRITE whose payload arrives while the previous transfer of its kind still
-occupies the staging register (section 6.3).
+or MAP_WRITE whose payload arrives while the previous register access, or the
+previous map write, still occupies its staging register (section 6.3).
 
 5.5 Host rules
 --------------
@@ -304,11 +305,12 @@ held before the cycle in which it is served. An event in that cycle takes
 effect afterwards and is not lost, and a status bit that is set in the cycle
 of a clearing read stays set.
 
-Each kind of transfer (register write, register read, map write) has its own
-crossing. Its staging register in the ring node is free again within five
-``clk_ring`` cycles after the packet's last byte, so back-to-back packets of one
-kind do not wait. A map write also waits in the core for the previous map
-write to reach the SRAM, which takes at most two core cycles.
+Register writes and reads share one crossing and staging register, and map
+writes have their own. A staging register in the ring node is free again
+within five ``clk_ring`` cycles after the packet's last byte, and a register
+access that follows another waits there for the other's handshake. A map
+write also waits in the core for the previous map write to reach the SRAM,
+which takes at most two core cycles.
 
 7. Maps and round control
 =========================
@@ -333,8 +335,9 @@ and extrinsic sum *E* (-7 to +7, so the entries with *E* mod 16 = 8 are not
 used). A message with sign 1 and magnitude 0 is legal and has value 0.
 
 A word runs at most 16 rounds, from row 0 upward. A round reads its row once,
-when it starts, and keeps that copy. The first row with ``last`` set is the
-last round, and round 15 is the last round whatever its flag. Rows after the
+when it starts, and keeps that copy. Round 0 starts after the word's 144th
+beat is accepted. The first row with ``last`` set is the last round, and
+round 15 is the last round whatever its flag. Rows after the
 last round are not read. Rows 16 to 63 can be written but are not read.
 Round 0 always starts from the channel values, whatever its restart
 field. A restart from the snapshot with strength 0 sets all sums to 0.
@@ -405,7 +408,8 @@ Ring transfers to the core are treated as follows:
 * A REG_WRITE or MAP_WRITE whose last byte arrives while the ring node sees the
   core in reset is dropped and sets ``RING_STATUS.DROPPED``.
 * A REG_READ of a core register that arrives while the ring node sees the core
-  in reset is answered at once with the abandoned flag and data 0.
+  in reset is answered at once with the abandoned flag and data 0, and sets no
+  ``RING_STATUS`` bit.
 
 8.4 Ring reset alone
 --------------------

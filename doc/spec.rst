@@ -473,11 +473,12 @@ in the Kakapo-LDPC interface, section 8.
 7.3 Crossings
 -------------
 
-The ring reaches the core through three toggle request and acknowledge
-handshakes (map write, register write, register read) with two-flop
-synchronizers. The source domain holds the data until the transfer is
-acknowledged. A map word takes at least 34 ring cycles to arrive, far longer
-than one handshake, so one staging register is enough.
+The ring reaches the core through two toggle request and acknowledge
+handshakes with two-flop synchronizers. Register writes and reads share one
+crossing and staging register, and map writes have their own. The source
+domain holds the data until the transfer is acknowledged. A map word takes
+at least 34 ring cycles to arrive, far longer than one handshake, so one
+staging register is enough.
 
 Each domain exports a reset status flop. It is set in the first cycle of the
 domain's synchronized reset, one cycle before the domain's toggles are
