@@ -16,14 +16,19 @@ Kakapo-LDPC integration notes
 ``kakapo`` is the Kakapo-LDPC decoder hardened as one ASAP7 macro of
 146.88 x 293.76 um. It contains nine SRAMs, runs its decoder core on
 ``clk_core`` at 900 MHz (1.111 ns) and its register ring on ``clk_ring`` at
-100 MHz, which is asynchronous to the core clock. Every input goes straight to
-a flop, and every output comes from a flop or from a lockup latch (the scan
-outputs through an AND gate with ``scan_en``), so each port budget covers one
-register and a wire. The chip places eight copies in one
-column as ``kakapo_stack``, copies ``u_dec0`` to ``u_dec7`` from south to
-north. Their ring and scan chains pass from each copy to the next by
-abutment. Ports, packets and registers are given in the Kakapo-LDPC
-interface, and function and layout in the Kakapo-LDPC specification.
+100 MHz, which is asynchronous to the core clock. Every output comes from a
+flop or from a lockup latch (the scan outputs through an AND gate with
+``scan_en``), and every channel, decoded-output and ring input but two goes
+straight to a flop, so those port budgets cover one register and a wire.
+``dec_ready`` also reaches the load enable of the port registers of
+``dec_data`` and ``dec_last`` and the input select of ``dec_valid`` and
+``ch_ready`` through logic, and ``ch_valid`` the input select of
+``ch_ready``; the budgets of these two inputs cover that logic. The chip
+places eight copies in one column as ``kakapo_stack``, copies ``u_dec0`` to
+``u_dec7`` from south to north. Their ring and scan chains pass from each
+copy to the next by abutment. Ports, packets and registers are given in the
+Kakapo-LDPC interface, and function and layout in the Kakapo-LDPC
+specification.
 
 Release 1.2 is commit 50eb824. It holds the 900 MHz grade, unchanged from
 release 1.1, and the speed grade 1200 (section 12). One ``make signoff`` of
@@ -641,7 +646,8 @@ Every figure on a path to or from an SRAM is therefore an estimate. So are
 the block's worst setup slack of +199.2 ps and hold slack of +13.0 ps (R16)
 as far as their paths touch an SRAM, the power of the block and of the
 stack, and every IR figure of section 7.2. The views' boundary arcs do not
-rest on the SRAMs, because every port is registered. The stack's sign-off in
+rest on the SRAMs, because every port path ends at or starts from a register
+of the port logic and none passes an SRAM. The stack's sign-off in
 section 9 times the copies by those arcs alone, while the flat check also
 times the paths inside the copies, so its flat slacks are estimates in the
 same way.

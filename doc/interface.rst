@@ -26,12 +26,20 @@ registers, and it is the reference for the testbench.
 2. Ports
 ========
 
-The block's ports are listed below. Each input goes straight to a flop, and
-each output comes from a flop or, on the ring outputs, from a
-negative-level lockup latch. Each scan output comes from its chain's lockup
-latch through an AND gate with ``scan_en``. The reset value is reached by the fourth rising
-edge of the port's clock after its domain's reset pin falls (section 8.2), and
-``ring_out_*`` show it from the falling edge that follows.
+The block's ports are listed below. Each output comes from a flop or, on
+the ring outputs, from a negative-level lockup latch. Each channel,
+decoded-output and ring input goes straight to a flop, except two that also
+reach flops through logic: ``dec_ready`` drives the load enable of the port
+registers of ``dec_data`` and ``dec_last`` and the input select of
+``dec_valid`` and ``ch_ready``, and ``ch_valid`` the input select of
+``ch_ready``. The rules of sections 3.2 and 4 need this, because a transfer
+at an edge changes those outputs in the next cycle, so their flops see both
+inputs at that edge. The budgets of the two inputs cover that logic
+(Kakapo-LDPC specification, section 10.2). Each scan output comes from its
+chain's lockup latch through an AND gate with ``scan_en``. The reset value
+is reached by the fourth rising edge of the port's clock after its domain's
+reset pin falls (section 8.2), and ``ring_out_*`` show it from the falling
+edge that follows.
 
 ============== === ===== ========= ====== =====================================================
 Port           Dir Width Clock     Reset  Description

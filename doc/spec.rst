@@ -746,7 +746,15 @@ Ports                          Period   External   Internal (period - external -
 all ports in ``shift``         10 ns    4.0 ns     5.7 ns, or 0.7 ns after a falling-edge launch
 ============================== ======== ========== ===========================================
 
-All ports are registered, so each budget covers one flop and a wire.
+Every output leaves a flop or a lockup latch (the scan outputs through an
+AND gate with ``scan_en``), and every channel, decoded-output and ring input
+but two goes straight to a flop, so those budgets cover one register and a
+wire. ``dec_ready`` also reaches the load enable of the 65 port registers of
+``dec_data`` and ``dec_last`` and the input select of ``dec_valid`` and
+``ch_ready`` through logic, and ``ch_valid`` the input select of
+``ch_ready``, because a transfer changes those outputs in the next cycle
+(Kakapo-LDPC interface, sections 3.2 and 4). The budgets of these two
+inputs cover that logic as well.
 
 In the stack a ring byte from the copy below arrives about 5.2 ns after the
 rising edge (falling-edge launch plus the latch and a short wire, an estimate),
@@ -1048,8 +1056,9 @@ The grade keeps the items below from the 900 MHz grade.
   4,675 cycles on it (R22, and R29 with the gates).
 * Setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, and clock
   uncertainties of 35 ps (core setup), 300 ps (ring setup) and 8 ps (hold).
-* ``clk_ring`` and scan shift at 100 MHz, every port registered, full scan
-  and clock gating.
+* ``clk_ring`` and scan shift at 100 MHz, the port registers of section
+  10.2, with ``dec_ready`` and ``ch_valid`` reaching them through logic,
+  full scan and clock gating.
 * Core clock insertion at most 350 ps and skew at most 80 ps (section 10.4).
 * SLVT at most 32% of cells, and idle standard-cell power at most 15% of
   full load.
