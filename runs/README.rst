@@ -37,6 +37,8 @@ R28  power split, R26 layout      d421e0f (tree)  +46.9     0         +13.1     
 R29  leaf gate trials, 1200       3596eab (tree)  +43.9     0         +12.2      9         0    10,763      ``r29_leaf_gates_1200.rst``
 R30  grid below M7, 1200          d421e0f (tree)  +44.7     0         +13.2      35        0    n/a         ``r30_grid_1200.rst``
 R31  1200 rebuilt, --record       7bb1d66         +58.0     0         +12.5      n/a       0    10,848      ``r31_record_1200.rst``
+R32  1200 whole, stack again      558af29         +58.0     0         +12.5      n/a       0    10,848      ``r32_whole_1200.rst``
+R33  900 whole, stack ir again    7ac369e         +197.1    0         +13.0      n/a       0    11,062      ``r33_whole_900.rst``
 ===  ===========================  ==============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Overflow counts tracks over the derated global-route capacity at the end of
