@@ -21,7 +21,7 @@ mutants item was listed. The run was not uninterrupted:
   signoff/kakapo_stack_1200.toml --only ir --out
   build/signoff_stack_1200_ir -j 3`` from 13:47 to 13:55, beside R33's
   drc, then ``make GRADE=1200 stack-signoff SIGNOFF_FLAGS="-j 12"`` from
-  14:31 to 15:41 (70 minutes) after R33 had ended, and last
+  14:30 to 15:41 (70 minutes) after R33 had ended, and last
   ``check-four-state``, ``check-stack-scan`` and ``check-clock-slew``.
 
 Block
